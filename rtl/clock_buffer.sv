@@ -1,0 +1,12 @@
+// Kit buffer cell that gives a generated clock a fixed source pin.
+module clock_buffer (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  sg13g2_buf_8 u_buf (
+    .A(clk_in),
+    .X(clk_out)
+  );
+
+endmodule

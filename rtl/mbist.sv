@@ -1,0 +1,237 @@
+// March C- controller that tests all nine SRAM macros in parallel.
+module mbist
+  import mbrx_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,         // core reset without the BIST hold
+  input  logic                    bist_select,   // clk_tck level
+  input  logic                    bist_start,    // clk_tck toggle
+  input  logic [MBIST_MACROS-1:0] mbist_fail,
+  output logic [MBIST_CMD_W-1:0]  mbist_cmd,
+  output logic                    bist_hold,     // holds every functional domain in reset
+  output logic [11:0]             bist_status
+);
+
+  localparam int IDLE_CYCLES = 4;
+  localparam int CLEAR_CYCLES = 4;
+  localparam int DRAIN_CYCLES = 5;
+  localparam logic [8:0] LAST_ADDRESS = 9'd511;
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+
+  typedef enum logic [3:0] {
+    OFF,
+    HOLD,
+    ENABLE,
+    READY,
+    CLEAR,
+    MARCH,
+    DRAIN,
+    RESULT,
+    STOP,
+    DISABLE
+  } state_t;
+
+  state_t     state;
+  logic [2:0] wait_count;
+  logic       select_sync;
+  logic       start_sync;
+  logic       start_previous;
+  logic       start_pending;
+  logic       start_edge;
+  logic [2:0] element;         // 0: w0, 1: r0 w1, 2: r1 w0, 3: r0 w1 down, 4: r1 w0 down, 5: r0
+  logic       step;            // 0: first operation of the element, 1: second
+  logic [8:0] address;
+  logic       read_op;
+  logic       write_op;
+  logic       last_op;
+  logic       descending;
+  logic       next_descending;
+  logic       last_address;
+  logic       done;
+  logic       fail_any;
+  logic       running;
+  logic [MBIST_MACROS-1:0] fail_macro;
+
+  // TCK SIGNALS
+  sync_2ff u_select_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(bist_select),
+    .q(select_sync)
+  );
+
+  sync_2ff u_start_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(bist_start),
+    .q(start_sync)
+  );
+
+  assign start_edge = start_sync ^ start_previous;
+
+  // MARCH SEQUENCE
+  assign read_op = (element != 3'd0) && !step;
+  assign write_op = (element == 3'd0) || step;
+  assign last_op = (element == 3'd0) || (element == LAST_ELEMENT) || step;
+  assign descending = (element == 3'd3) || (element == 3'd4);
+  assign next_descending = (element == 3'd2) || (element == 3'd3);
+  assign last_address = descending ? (address == 9'd0) : (address == LAST_ADDRESS);
+
+  // CONTROL
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= OFF;
+      wait_count <= '0;
+      start_previous <= 1'b0;
+      start_pending <= 1'b0;
+      element <= '0;
+      step <= 1'b0;
+      address <= '0;
+      bist_hold <= 1'b0;
+      mbist_cmd <= '0;
+      mbist_cmd[MBIST_CLEAR] <= 1'b1;
+      done <= 1'b0;
+      fail_any <= 1'b0;
+      running <= 1'b0;
+      fail_macro <= '0;
+    end else begin
+      start_previous <= start_sync;
+      if (start_edge) begin
+        start_pending <= 1'b1;
+      end
+
+      // idle command unless a state below issues one
+      mbist_cmd[MBIST_MEN] <= 1'b0;
+      mbist_cmd[MBIST_WEN] <= 1'b0;
+      mbist_cmd[MBIST_REN] <= 1'b0;
+      mbist_cmd[MBIST_CHECK] <= 1'b0;
+      mbist_cmd[MBIST_CLEAR] <= 1'b0;
+
+      if (wait_count != '0) begin
+        wait_count <= wait_count - 3'd1;
+      end
+
+      if (!select_sync && state != OFF && state != STOP && state != DISABLE) begin
+        state <= STOP;
+        wait_count <= 3'(IDLE_CYCLES - 1);
+        running <= 1'b0;
+      end else begin
+        case (state)
+          OFF: begin
+            start_pending <= 1'b0;
+            mbist_cmd[MBIST_CLEAR] <= 1'b1;
+            if (select_sync) begin
+              state <= HOLD;
+              bist_hold <= 1'b1;
+              wait_count <= 3'(IDLE_CYCLES - 1);
+            end
+          end
+
+          HOLD: begin
+            if (wait_count == '0) begin
+              state <= ENABLE;
+              mbist_cmd[MBIST_EN] <= 1'b1;
+              wait_count <= 3'(IDLE_CYCLES - 1);
+            end
+          end
+
+          ENABLE: begin
+            if (wait_count == '0) begin
+              state <= READY;
+            end
+          end
+
+          READY: begin
+            if (start_pending) begin
+              state <= CLEAR;
+              wait_count <= 3'(CLEAR_CYCLES - 1);
+            end
+          end
+
+          // a start edge in here needs nothing more, the run starts from the top anyway
+          CLEAR: begin
+            start_pending <= 1'b0;
+            mbist_cmd[MBIST_CLEAR] <= 1'b1;
+            done <= 1'b0;
+            fail_any <= 1'b0;
+            running <= 1'b1;
+            fail_macro <= '0;
+            element <= '0;
+            step <= 1'b0;
+            address <= '0;
+            if (wait_count == '0) begin
+              state <= MARCH;
+            end
+          end
+
+          MARCH: begin
+            mbist_cmd[MBIST_MEN] <= 1'b1;
+            mbist_cmd[MBIST_WEN] <= write_op;
+            mbist_cmd[MBIST_REN] <= read_op;
+            mbist_cmd[MBIST_ADDR_LSB +: 9] <= address;
+            mbist_cmd[MBIST_DATA] <= element[0];
+            mbist_cmd[MBIST_CHECK] <= read_op;
+            mbist_cmd[MBIST_EXPECT] <= ~element[0];
+            step <= !last_op;
+            if (last_op) begin
+              if (last_address) begin
+                element <= element + 3'd1;
+                address <= next_descending ? LAST_ADDRESS : 9'd0;
+              end else if (descending) begin
+                address <= address - 9'd1;
+              end else begin
+                address <= address + 9'd1;
+              end
+            end
+            if (start_edge) begin
+              state <= CLEAR;
+              wait_count <= 3'(CLEAR_CYCLES - 1);
+            end else if (last_op && last_address && element == LAST_ELEMENT) begin
+              state <= DRAIN;
+              wait_count <= 3'(DRAIN_CYCLES - 1);
+            end
+          end
+
+          // the last compare lands DRAIN_CYCLES after the last read leaves here
+          DRAIN: begin
+            if (wait_count == '0) begin
+              state <= RESULT;
+              fail_macro <= mbist_fail;
+              fail_any <= |mbist_fail;
+            end
+          end
+
+          // done rises a cycle after the fail bits, for the TAP's bitwise synchronisers
+          RESULT: begin
+            state <= READY;
+            done <= 1'b1;
+            running <= 1'b0;
+          end
+
+          STOP: begin
+            if (wait_count == '0) begin
+              state <= DISABLE;
+              mbist_cmd[MBIST_EN] <= 1'b0;
+              wait_count <= 3'(IDLE_CYCLES - 1);
+            end
+          end
+
+          DISABLE: begin
+            if (wait_count == '0) begin
+              state <= OFF;
+              bist_hold <= 1'b0;
+            end
+          end
+
+          default: begin
+            state <= OFF;
+          end
+        endcase
+      end
+    end
+  end
+
+  // STATUS
+  assign bist_status = {running, fail_macro, fail_any, done};
+
+endmodule

@@ -1,0 +1,81 @@
+// Eight-entry asynchronous FIFO with Gray-coded pointers.
+module sample_fifo #(
+  parameter int WIDTH = 25
+) (
+  input  logic             write_clk,
+  input  logic             write_rst_n,
+  input  logic             write_enable,   // ignored while full
+  input  logic [WIDTH-1:0] write_data,
+  output logic             write_full,
+  input  logic             read_clk,
+  input  logic             read_rst_n,
+  input  logic             read_enable,    // ignored while empty
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_valid
+);
+
+  logic [WIDTH-1:0] storage [8];
+  logic [3:0]       write_binary;
+  logic [3:0]       write_binary_next;
+  logic [3:0]       write_gray;
+  logic [3:0]       read_gray_sync;
+  logic [3:0]       read_binary;
+  logic [3:0]       read_binary_next;
+  logic [3:0]       read_gray;
+  logic [3:0]       write_gray_sync;
+
+  // WRITE SIDE
+  assign write_full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
+  assign write_binary_next = write_binary + 4'd1;
+
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (write_enable && !write_full) begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_enable && !write_full) begin
+      storage[write_binary[2:0]] <= write_data;
+    end
+  end
+
+  // POINTER SYNCHRONISERS
+  for (genvar b = 0; b < 4; b++) begin : g_pointer_sync
+    sync_2ff u_read_to_write (
+      .clk(write_clk),
+      .rst_n(write_rst_n),
+      .d(read_gray[b]),
+      .q(read_gray_sync[b])
+    );
+
+    sync_2ff u_write_to_read (
+      .clk(read_clk),
+      .rst_n(read_rst_n),
+      .d(write_gray[b]),
+      .q(write_gray_sync[b])
+    );
+  end
+
+  // READ SIDE
+  // An entry is read straight from the write-side flops, which hold still from
+  // two read clocks before read_valid shows it until the read pointer passes it.
+  assign read_valid = read_gray != write_gray_sync;
+  assign read_data = storage[read_binary[2:0]];
+  assign read_binary_next = read_binary + 4'd1;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (read_enable && read_valid) begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+endmodule
