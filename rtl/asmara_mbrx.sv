@@ -302,7 +302,6 @@ module asmara_mbrx (
     .clk(clk_in),
     .rst_n(rst_n_in),
     .test_mode(test_mode_in),
-    .scan_en(scan_en_core),
     .smp_clk(smp_clk_in),
     .smp_sync(smp_sync_in),
     .smp_i(smp_i_in),
