@@ -3,7 +3,7 @@ package mbrx_pkg;
 
   // CHANNELS AND TRAIL FORMAT
   localparam int CHANNELS = 32;
-  localparam logic [31:0] PREAMBLE = 32'h90A8E997;  // bit n is symbol n, 1 means -1
+  localparam logic [31:0] PREAMBLE = 32'h487785C9;  // bit n is symbol n, 1 means -1
   localparam logic [1:0] GUARD = 2'b10;             // g0 = +1, g1 = -1
   localparam int HEADER_SYMBOLS = 24;
   localparam int PACKET_POSITIONS = 256;

@@ -1,0 +1,453 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .channel import Scene
+from .correlator import FLOOR_RESET, Settings, correlate_channel, first_word_sample
+from .crc import packet_bits
+from .onset import Arrival, Receiver
+from .params import (
+    BPSK, CHANNELS, PACKET_POSITIONS, PSK8, QPSK, REG_FLOOR_SHIFT, REG_FRAC_SHIFT,
+    REG_THR_K, REG_THR_MIN, REGISTER_NAMES, SAMPLES_PER_SYMBOL, WINDOW_WORDS, preamble_symbols,
+)
+from .trail import PAYLOAD_OFFSET, SPAN_SYMBOLS, Trail
+
+NOISE_SIGMA = 2.0           # per component, so the complex noise power is 8 LSB^2
+SETTLE = 256                # noise-only samples per channel before the first trail
+SYMBOL_RATE = 937500 / SAMPLES_PER_SYMBOL
+SYSTEM_REGISTERS = [(REG_FLOOR_SHIFT, 3)]
+
+SNR_RANGE = {BPSK: (18.0, 22.0), QPSK: (22.0, 26.0), PSK8: (27.0, 29.0)}
+LOSS_RANGE = (2.0, 4.0)     # dB over the whole trail
+CARRIER_LIMIT = 0.04        # cycles per symbol
+
+
+def amplitude_for(snr_db, sigma=NOISE_SIGMA):
+    return float(np.sqrt(2.0 * sigma ** 2 * 10.0 ** (snr_db / 10.0)))
+
+
+def settings_for(registers):
+    settings = Settings()
+    for address, value in registers:
+        if address == REG_THR_K:
+            settings.thr_k = value
+        elif address == REG_THR_MIN:
+            settings.thr_min = value
+        elif address == REG_FRAC_SHIFT:
+            settings.frac_shift = value
+        elif address == REG_FLOOR_SHIFT:
+            settings.floor_shift = value
+    return settings
+
+
+@dataclass
+class Case:
+    name: str
+    summary: str
+    length: int
+    seed: int
+    registers: list
+    settle: int
+    scene: Scene = None
+    packets: list = field(default_factory=list)
+    notes: list = field(default_factory=list)
+    floor_points: list = field(default_factory=list)
+    rng: object = None
+
+    def __post_init__(self):
+        self.rng = np.random.default_rng(self.seed)
+        self.scene = Scene(self.length, NOISE_SIGMA, self.seed + 1000)
+
+    @property
+    def settings(self):
+        return settings_for(self.registers)
+
+    @property
+    def trails(self):
+        return self.scene.trails
+
+    # STIMULUS
+    def packet(self):
+        return packet_bits(self.rng.integers(0, 2, 240))
+
+    def trail(self, channel, start, modulation, packet, seq, frag_start=0, offset=None, snr_db=None,
+              loss_db=None, fraction=None, carrier=None, **options):
+        if offset is not None:
+            start += (offset - start - channel) % SAMPLES_PER_SYMBOL
+        if snr_db is None:
+            snr_db = float(self.rng.uniform(*SNR_RANGE[modulation]))
+        if loss_db is None:
+            loss_db = float(self.rng.uniform(*LOSS_RANGE))
+        if fraction is None:
+            fraction = int(self.rng.integers(0, 1000)) / 1000
+        if carrier is None:
+            carrier = float(self.rng.uniform(-CARRIER_LIMIT, CARRIER_LIMIT))
+        phase = float(self.rng.uniform(-np.pi, np.pi))
+        trail = Trail(channel=channel, start=int(start), fraction=round(fraction, 3), modulation=modulation,
+                      snr_db=round(snr_db, 1), amplitude=amplitude_for(snr_db), carrier=round(carrier, 5),
+                      phase=round(phase, 3), decay_db=0.0, seq=seq, frag_start=frag_start,
+                      packet=list(packet), **options)
+        if trail.extra_symbols:
+            trail.extra_bits = [int(bit) for bit in self.rng.integers(0, 2, 3 * trail.extra_symbols + 3)]
+        trail.decay_db = round(loss_db * 100.0 / len(trail.symbols()), 3)
+        self.scene.add_trail(trail)
+        return trail
+
+    def expect(self, channel, seq, packet):
+        self.packets.append((channel, seq, list(packet)))
+
+    def random_seq(self):
+        return int(self.rng.integers(0, 16))
+
+
+# CASES
+def workload():
+    case = Case("workload", "Trails open on all 32 channels within one symbol, each with a whole packet.",
+                length=1560, seed=11, registers=SYSTEM_REGISTERS, settle=SETTLE)
+    for channel in range(CHANNELS):
+        modulation = (BPSK, QPSK, PSK8)[channel % 3]
+        packet = case.packet()
+        seq = case.random_seq()
+        start = SETTLE + SAMPLES_PER_SYMBOL * SPAN_SYMBOLS + int(case.rng.integers(0, 4))
+        case.trail(channel, start, modulation, packet, seq)
+        case.expect(channel, seq, packet)
+    return case
+
+
+def single():
+    case = Case("single", "One trail per modulation at each of the four sample offsets, a packet combined "
+                "from two fragments, and a trail 30 dB above the noise.",
+                length=1700, seed=12, registers=SYSTEM_REGISTERS, settle=SETTLE)
+    first = SETTLE + SAMPLES_PER_SYMBOL * SPAN_SYMBOLS
+    for channel in range(12):
+        modulation = (BPSK, QPSK, PSK8)[channel // 4]
+        packet = case.packet()
+        seq = case.random_seq()
+        case.trail(channel, first + 24 * channel, modulation, packet, seq, offset=channel % 4)
+        case.expect(channel, seq, packet)
+
+    # two fragments of one packet
+    packet = case.packet()
+    seq = case.random_seq()
+    head = case.trail(12, first + 8, QPSK, packet, seq, last_position=169, cut_db=20.0)
+    case.trail(12, int(head.last_sample()) + 64, BPSK, packet, seq, frag_start=16)
+    case.expect(12, seq, packet)
+
+    packet = case.packet()
+    seq = case.random_seq()
+    case.trail(13, first + 30, BPSK, packet, seq, snr_db=30.0, loss_db=2.0)
+    case.expect(13, seq, packet)
+    return case
+
+
+def tone_frequency():
+    """Tone in cycles per sample that gives the largest correlator output."""
+    signs = np.array(preamble_symbols())
+    best = (0.0, 0.0)
+    for frequency in np.arange(0.0, 0.25, 0.0005):
+        rotation = np.exp(2j * np.pi * SAMPLES_PER_SYMBOL * frequency * np.arange(WINDOW_WORDS))
+        segments = (signs * rotation).reshape(4, 8).sum(axis=1)
+        response = max(abs(sum(segments[k] * (-1j) ** (b * k) for k in range(4))) for b in range(4))
+        if response > best[0]:
+            best = (response, float(frequency))
+    return round(best[1], 4)
+
+
+def errors():
+    case = Case("errors", "A false onset from a noise burst, a failed header check, a 15 dB interferer "
+                "step and a silent channel whose floor must recover.",
+                length=2100, seed=13, registers=SYSTEM_REGISTERS, settle=SETTLE)
+    first = SETTLE + SAMPLES_PER_SYMBOL * SPAN_SYMBOLS
+
+    # noise burst between two fragments
+    packet = case.packet()
+    seq = 5
+    head = case.trail(3, first, BPSK, packet, seq, last_position=139, cut_db=20.0)
+    burst = int(head.last_sample()) + 120
+    case.scene.set_noise(3, burst, burst + 12, NOISE_SIGMA * 10 ** (26 / 20),
+                         note="noise burst 26 dB above the noise for 3 symbols")
+    case.trail(3, burst + 240, QPSK, packet, seq, frag_start=16)
+    case.expect(3, seq, packet)
+
+    # failed header between two fragments
+    packet = case.packet()
+    seq = 2
+    head = case.trail(7, first + 8, PSK8, packet, seq, last_position=149, cut_db=20.0)
+    other = case.trail(7, int(head.last_sample()) + 80, PSK8, case.packet(), 9, header_error=True)
+    case.trail(7, int(other.last_sample()) + 80, PSK8, packet, seq, frag_start=16)
+    case.expect(7, seq, packet)
+
+    # interferer step
+    step = 600
+    frequency = tone_frequency()
+    amplitude = amplitude_for(15.0)
+    case.scene.add_tone(12, step, case.length, amplitude, frequency, 0.7,
+                        note="tone 15 dB above the noise (amplitude %.1f, %.4f cycles per sample)"
+                        % (amplitude, frequency))
+    packet = case.packet()
+    seq = case.random_seq()
+    case.trail(12, 1200, QPSK, packet, seq, snr_db=28.0, loss_db=2.0)
+    case.expect(12, seq, packet)
+    case.floor_points += [(12, step), (12, 1200 - SAMPLES_PER_SYMBOL * SPAN_SYMBOLS)]
+
+    # silent channel
+    quiet = 1200
+    case.scene.set_noise(20, 0, quiet, 0.0, note="silent (all samples zero) from the start")
+    case.scene.set_noise(20, quiet, case.length, NOISE_SIGMA, note="noise returns")
+    packet = case.packet()
+    seq = case.random_seq()
+    case.trail(20, quiet + 250, PSK8, packet, seq)
+    case.expect(20, seq, packet)
+    case.floor_points += [(20, quiet), (20, quiet + 250 - SAMPLES_PER_SYMBOL * SPAN_SYMBOLS)]
+    case.notes.append("HEADER_FAILS counts at least the corrupted header of channel 7. No packet of "
+                      "sequence 9 may appear, and BUFFER_CLEARS must not count a clear for it.")
+    return case
+
+
+def positions():
+    case = Case("positions", "An 8PSK fragment from start 0 and a QPSK fragment from an odd start, both "
+                "sent past position 255, beside channels holding half-combined packets.",
+                length=2120, seed=14, registers=SYSTEM_REGISTERS, settle=SETTLE)
+    first = SETTLE + SAMPLES_PER_SYMBOL * SPAN_SYMBOLS
+
+    # channel 5 holds a half-combined packet while channel 4 runs past the end
+    victim = case.packet()
+    victim_seq = case.random_seq()
+    case.trail(5, first, QPSK, victim, victim_seq, last_position=159, cut_db=20.0)
+    packet = case.packet()
+    seq = case.random_seq()
+    runner = case.trail(4, 900, PSK8, packet, seq, extra_symbols=8)
+    case.expect(4, seq, packet)
+    case.trail(5, int(runner.last_sample()) + 80, QPSK, victim, victim_seq, frag_start=16)
+    case.expect(5, victim_seq, victim)
+
+    # channel 9 from an odd start, channel 10 holds a half-combined packet
+    packet = case.packet()
+    seq = case.random_seq()
+    head = case.trail(9, first + 4, PSK8, packet, seq, last_position=59, cut_db=20.0)
+    victim = case.packet()
+    victim_seq = case.random_seq()
+    case.trail(10, first + 8, BPSK, victim, victim_seq, last_position=99, cut_db=20.0)
+    runner = case.trail(9, int(head.last_sample()) + 100, QPSK, packet, seq, frag_start=3, extra_symbols=8)
+    case.expect(9, seq, packet)
+    case.trail(10, int(runner.last_sample()) + 80, QPSK, victim, victim_seq, frag_start=12)
+    case.expect(10, victim_seq, victim)
+    return case
+
+
+def stall():
+    case = Case("stall", "New and repeated trails on channels whose packets wait for a stalled host.",
+                length=2500, seed=15, registers=SYSTEM_REGISTERS, settle=SETTLE)
+    first = SETTLE + SAMPLES_PER_SYMBOL * SPAN_SYMBOLS
+
+    # new sequence while pending
+    old_packet = case.packet()
+    new_packet = case.packet()
+    one = case.trail(6, first, PSK8, old_packet, 3)
+    case.expect(6, 3, old_packet)
+    two = case.trail(6, int(one.last_sample()) + 150, QPSK, new_packet, 4)
+    three = case.trail(6, int(two.last_sample()) + 150, PSK8, new_packet, 4)
+    case.expect(6, 4, new_packet)
+
+    # repeat of the pending sequence
+    packet = case.packet()
+    seq = 8
+    repeat_one = case.trail(7, first + 20, PSK8, packet, seq)
+    case.trail(7, int(repeat_one.last_sample()) + 200, PSK8, packet, seq)
+    case.expect(7, seq, packet)
+
+    # other channels during the stall
+    for channel in (20, 21):
+        packet = case.packet()
+        seq = case.random_seq()
+        case.trail(channel, first + 300 * (channel - 19), QPSK, packet, seq)
+        case.expect(channel, seq, packet)
+
+    release = int(two.header_end_sample()) + 400
+    case.notes.append("The bench holds host_tx_ready low from the first sample until per-channel "
+                      "sample %d (stream line %d), which is after the header of channel 6's second trail "
+                      "and before its end. That trail's soft bits are discarded to its end even though "
+                      "the host takes the first packet meanwhile, so SOFT_DISCARDS counts its symbols."
+                      % (release, CHANNELS * release))
+    case.notes.append("Channel 7 repeats sequence 8 while it is pending, and the packet is delivered once.")
+    case.notes.append("Channel 6's third trail carries sequence 4 again and completes it after the stall.")
+    assert three.last_sample() < case.length
+    return case
+
+
+def restart():
+    case = Case("restart", "Strong trails whose partial preamble flags before the main peak.",
+                length=1100, seed=16, registers=SYSTEM_REGISTERS, settle=SETTLE)
+    first = SETTLE + SAMPLES_PER_SYMBOL * SPAN_SYMBOLS
+    for channel in range(8):
+        packet = case.packet()
+        seq = case.random_seq()
+        case.trail(channel, first + 12 * channel, QPSK, packet, seq, offset=channel % 4,
+                   snr_db=float(case.rng.uniform(26.0, 34.0)), loss_db=2.0)
+        case.expect(channel, seq, packet)
+    return case
+
+
+CORR_ZERO_WORDS = 80
+CORR_REGISTERS = [(REG_THR_K, 0x30), (REG_THR_MIN, 0x40), (REG_FRAC_SHIFT, 2), (REG_FLOOR_SHIFT, 2)]
+
+
+def corr():
+    zeros = SAMPLES_PER_SYMBOL * (CORR_ZERO_WORDS + 1)
+    case = Case("corr", "Preambles at many offsets, bins and levels in noise, for the correlator unit test.",
+                length=zeros + 640, seed=17, registers=CORR_REGISTERS, settle=zeros)
+    for channel in range(CHANNELS):
+        case.scene.set_noise(channel, 0, zeros, 0.0)
+        case.scene.set_noise(channel, zeros, case.length, float(case.rng.uniform(1.0, 4.0)))
+    case.notes.append("Every channel is zero for its first %d samples, then noise of 1 to 4 LSB per "
+                      "component." % zeros)
+
+    # trails at random offsets, bins and levels
+    for channel in range(1, CHANNELS):
+        start = zeros + 24 + int(case.rng.integers(0, 40))
+        while start + SAMPLES_PER_SYMBOL * 70 < case.length - 20:
+            snr_db = float(case.rng.uniform(6.0, 36.0))
+            carrier = float(case.rng.uniform(-0.1, 0.1))
+            trail = case.trail(channel, start, BPSK, case.packet(), case.random_seq(), snr_db=snr_db,
+                               carrier=carrier, loss_db=0.0, last_position=int(case.rng.integers(0, 8)))
+            start = int(trail.last_sample()) + int(case.rng.integers(-40, 60))
+
+    # full-scale words on channel 0
+    signs = np.array(preamble_symbols())
+    block = zeros + 40
+    case.scene.set_noise(0, block, block + SAMPLES_PER_SYMBOL * 96, 0.0)
+    for n in range(WINDOW_WORDS):
+        word = block + SAMPLES_PER_SYMBOL * n + first_word_sample(0)
+        for p in range(4):
+            case.scene.signal[0, word + p] = complex(-128 * signs[n], -128 * signs[n] * (1 - 2 * (p & 1)))
+    for n in range(WINDOW_WORDS):
+        word = block + SAMPLES_PER_SYMBOL * (n + 64) + first_word_sample(0)
+        for p in range(4):
+            case.scene.signal[0, word + p] = complex(-128, -128) if (n + p) % 3 else complex(127, -128)
+    case.notes.append("Channel 0 carries the preamble at full scale (-128 and 127, without noise) so that bin 0 "
+                      "reaches -4081 on I and Q and the magnitude 6121, and later a block of -128 and 127 values.")
+    return case
+
+
+BUILDERS = [workload, single, errors, positions, stall, restart, corr]
+
+
+# PREDICTION
+def arrivals_of(trails):
+    arrivals = []
+    for trail in trails:
+        first, per_symbol, count = trail.payload_positions()
+        symbols = PAYLOAD_OFFSET + count - trail.extra_symbols
+        last = trail.start + trail.fraction + SAMPLES_PER_SYMBOL * (symbols - 1)
+        arrivals.append(Arrival(peak=trail.peak_sample(), header_end=trail.header_end_sample(), last=last,
+                                header_ok=not trail.header_error))
+    return arrivals
+
+
+def predict(case, samples=None):
+    """Model evaluations and onset actions of every channel for a case."""
+    if samples is None:
+        samples = case.scene.samples()
+    results = []
+    for channel in range(CHANNELS):
+        trails = [trail for trail in case.trails if trail.channel == channel]
+        receiver = None if case.name == "corr" else Receiver(arrivals_of(trails))
+        records, floor = correlate_channel(channel, samples[channel], case.settings, receiver)
+        results.append((records, receiver, floor))
+    return results
+
+
+def floor_at(records, sample):
+    for record in records:
+        if record.sample >= sample:
+            return record.floor >> 6
+    return records[-1].floor >> 6 if records else FLOOR_RESET >> 6
+
+
+# DESCRIPTION
+def register_text(registers):
+    return ", ".join("%s = %s" % (REGISTER_NAMES[address], value if value < 10 else "0x%02X" % value)
+                     for address, value in registers)
+
+
+def describe(case, prediction):
+    lines = [case.summary, ""]
+    lines.append("Samples per channel: %d (stream lines %d plus the terminator)."
+                 % (case.length, CHANNELS * case.length))
+    if case.name == "corr":
+        lines.append("Unit-test configuration: THR_K = 0x30, THR_MIN = 0x40, FRAC_SHIFT = 2, FLOOR_SHIFT = 2, "
+                     "trail_open = 0.")
+    else:
+        lines.append("Register writes before the first sample: %s." % register_text(case.registers))
+        lines.append("Noise-only samples per channel before the first trail: %d." % case.settle)
+        lines.append("Noise: %.1f LSB per component (complex power %.0f LSB^2) unless noted."
+                     % (NOISE_SIGMA, 2 * NOISE_SIGMA ** 2))
+        lines.append("PACKETS_QUEUED and PACKETS_SENT end at %d." % len(case.packets))
+    lines += [""] + case.notes
+    if case.scene.events:
+        lines.append("")
+        for start, channel, note in sorted(case.scene.events):
+            lines.append("channel %2d from sample %4d: %s" % (channel, start, note))
+
+    if case.name != "corr":
+        lines += ["", "Trails (start is the per-channel sample of the first preamble peak before the fraction, "
+                  "phase is that sample's position in the channel's word):", ""]
+        lines.append("ch start  line   ph frac  mod   SNR  ampl  carrier Hz   decay  seq fs positions  header")
+        for trail in sorted(case.trails, key=lambda item: (item.channel, item.start)):
+            first, per_symbol, count = trail.payload_positions()
+            last = first + per_symbol * count - 1
+            lines.append("%2d %5d %6d %2d %5.3f %-4s %5.1f %5.1f %8.0f %6.3f %3d %2d %3d..%-3d %s%s" % (
+                trail.channel, trail.start, CHANNELS * trail.start + trail.channel,
+                (trail.start + trail.channel) % SAMPLES_PER_SYMBOL, trail.fraction, trail.name, trail.snr_db,
+                trail.amplitude, trail.carrier * SYMBOL_RATE, trail.decay_db, trail.seq, trail.frag_start,
+                first, last, "corrupted" if trail.header_error else "ok",
+                " fades %.0f dB" % trail.cut_db if trail.cut_db else ""))
+
+        lines += ["", "Expected packets (channel seq):"]
+        lines.append("  " + ", ".join("%d %d" % (channel, seq) for channel, seq, _ in case.packets))
+
+        opened = sum(receiver.onset.opened_count for _, receiver, _ in prediction)
+        restarted = sum(receiver.onset.restarted_count for _, receiver, _ in prediction)
+        failed = sum(1 for _, receiver, _ in prediction for _, action in receiver.log if action == "header failed")
+        lines += ["", "Model onsets: trails opened %d, restarted %d, header failures %d. Each event gives the "
+                  "per-channel sample that completed the evaluation concerned, and an open gives the candidate "
+                  "that the trail opens on (decided at the next evaluation)." % (opened, restarted, failed)]
+        for channel, (records, receiver, _) in enumerate(prediction):
+            events = ["%s %d" % (action, record.sample) for record, action in receiver.log]
+            if events:
+                lines.append("  %2d: %s" % (channel, ", ".join(events)))
+    else:
+        lines += ["", "%d trails on channels 1 to 31 (preamble, guard, header and up to 8 BPSK payload "
+                  "symbols, some overlapping the next), SNR 6 to 36 dB against 8 LSB^2, carrier offsets up "
+                  "to 0.1 cycles per symbol." % len(case.trails)]
+        flagged = sum(1 for records, _, _ in prediction for record in records if record.comparable and record.flag)
+        compared = sum(1 for records, _, _ in prediction for record in records if record.comparable)
+        lines.append("Evaluation records compared: %d, flagged: %d." % (compared, flagged))
+
+    if case.floor_points:
+        lines += ["", "Model floors (FLOOR register, F >> 6, before the first evaluation at or after the sample):"]
+        for channel, sample in case.floor_points:
+            lines.append("  channel %2d at sample %4d (line %6d): %d" % (
+                channel, sample, CHANNELS * sample + channel, floor_at(prediction[channel][0], sample)))
+    return "\n".join(lines) + "\n"
+
+
+def comparable_records(prediction):
+    records = [record for records, _, _ in prediction for record in records if record.comparable]
+    records.sort(key=lambda record: record.line)
+    return records
+
+
+def check_expected(case):
+    """Each expected packet must be covered by trails of its sequence on its channel."""
+    for channel, seq, packet in case.packets:
+        covered = [False] * PACKET_POSITIONS
+        for trail in case.trails:
+            if trail.channel != channel or trail.seq != seq or trail.header_error:
+                continue
+            first, per_symbol, count = trail.payload_positions()
+            for position in range(first, min(first + per_symbol * count, PACKET_POSITIONS)):
+                if position <= trail.last_position:
+                    covered[position] = True
+            assert list(trail.packet) == list(packet)
+        assert all(covered), "packet %d/%d is not covered" % (channel, seq)
