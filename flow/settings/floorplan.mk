@@ -1,0 +1,28 @@
+# CORE SIZE
+export CORE_UTILIZATION = 52
+export KEEPOUT_SHARE = 0.2
+
+# PAD RING
+export IO_SEALRING_OFFSET = 70
+export IO_BONDPAD_SIZE = 70
+export IO_LENGTH = 180
+export IO_WIDTH = 80
+export IO_MIN_GAP = 5
+export CORE_RING_SPACE = 20
+
+# MACROS
+export MACRO_CHANNEL = 40
+export MACRO_HALO = 5
+export SOUTH_BAND = 60
+export CORRELATOR_BAND = 250
+export DEMOD_BAND = 200
+
+# POWER GRID
+export RING_WIDTH = 6.0
+export RING_SPACING = 2.0
+export RING_OFFSET = 3.0
+export STRIPE_WIDTH = 4.0
+export STRIPE_PITCH = 60.0
+export MACRO_STRIPE_WIDTH = 2.0
+export MACRO_STRIPE_PITCH = 10.0
+export FEED_WIDTH = 30
