@@ -1,0 +1,231 @@
+=========================
+asmara-mbrx design review
+=========================
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it. Each finding below was worked as a
+concrete case, held against the plan as written, and is fixed in the
+specification. The last column names the run of the top-level testbench
+(workload, single, host, resets, tap, clocks, errors, stall, positions,
+restart), the correlator unit test, a model test or a check of the flow that
+covers the case. Results are kept in the run table.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the timing peak on sample 1 of the next word, an evaluation
+       flags on phase 3 at 0.62 of the peak and the next one is ignored.
+       The demodulator locks a symbol early and the header fails, for about
+       60% of random arrivals at 3 times the threshold.
+     - blocker
+     - A flag is a candidate in the idle loop-state word, and the trail
+       opens when the next evaluation does not exceed it. Phase 3 and the
+       next phase 0 are neighbours. Two guard symbols precede the header.
+     - correlator unit test at LANES 16 with the peak at every sample
+       offset, single run with trails at random offsets
+   * - 2
+     - At 20 times the floor with ``K`` = 2, a window one symbol early
+       reaches 2.5 times the floor and opens the trail early.
+     - blocker
+     - A phase also has to exceed a fraction (1/4) of its ``|I| + |Q|``
+       sum.
+     - single run with a trail 30 dB above the floor, restart run, model
+       test of the sidelobes (``model/tests/test_preamble.py``)
+   * - 3
+     - A sample clock 100 ppm fast overflows the FIFO after about 3 ms, and
+       each drop shifts up to 31 samples to the wrong channel. A slow clock
+       leaves slots with no sample, which was undefined.
+     - blocker
+     - Channel number counted on the sample side and carried in the FIFO,
+       slots only when a sample is present, sample clock locked to the core
+       reference, each drop costs one sample of one channel and is counted.
+     - clocks run (200 ppm fast and slow), resets run
+   * - 4
+     - A state-memory access lands within a cycle of an ``A_BIST_EN``
+       change, and after BIST the macros hold march patterns while flops
+       still mark trails open.
+     - blocker
+     - Functional domains in reset and memory enables low while BIST is
+       selected, ``A_BIST_EN`` from a register with idle cycles on both
+       sides, exit in the order march, ``A_BIST_EN``, reset.
+     - tap run (BIST entry at every slot cycle in mid-traffic,
+       ``jtag_trst_n`` in mid-march, traffic after exit)
+   * - 5
+     - The host stalls for 1 ms after channel 9 completes sequence 4. A
+       new trail with sequence 5 clears the buffer, and the host reads
+       partial data labelled 4.
+     - major
+     - Pending bit per channel, soft bits discarded and counted while
+       pending, buffer cleared when the host has taken the packet.
+     - stall run
+   * - 6
+     - A false onset's 16-symbol header passes 1 time in 32 and names a new
+       sequence, clearing a half-combined packet in about 3% of such
+       trails.
+     - major
+     - 24-symbol header with a 12-bit check, clear only after a passing
+       check with lock held, clears counted.
+     - errors run (false onsets, fading in the header)
+   * - 7
+     - 8PSK from fragment start 0 puts position 256 into word 0 of the
+       next channel, which can then pass completeness without positions 0
+       and 1.
+     - major
+     - Positions 256 and above are dropped.
+     - positions run (8PSK from start 0, QPSK from an odd start)
+   * - 8
+     - Flag at T+27, estimate done at T+126 and a host read granted at
+       T+127 push the state write past the demodulator's read at T+128.
+     - major
+     - Initial state written within 80 cycles of the confirming flag, and
+       the estimator writes first in cycles 1 and 3.
+     - workload run. The assertion on the deadline is not written yet.
+   * - 9
+     - Evaluations come 12 cycles apart three times per 512 cycles, and a
+       16-cycle estimator falls behind in a shower until its inputs are
+       overwritten.
+     - major
+     - Estimator start interval of 12 cycles.
+     - workload run with onsets on all 32 channels within one symbol. The
+       assertion that no flagged evaluation is dropped is not written yet.
+   * - 10
+     - Noise rises sixfold under an interferer, every evaluation flags,
+       none updates the floor, and the threshold stays low.
+     - major
+     - Floor updated at every evaluation of a channel without an open
+       trail, input clipped at the threshold, threshold recomputed every
+       evaluation, both reset to full scale.
+     - errors run (15 dB interferer step on one channel, ``K`` written in
+       mid-traffic)
+   * - 11
+     - With 5 macros on a 32-word circle, a window from word 30 reads macros
+       0, 1, 0, 1, 2 and needs two reads of one macro in a cycle.
+     - major
+     - Each circle is ``M * ceil(32/M)`` words.
+     - correlator unit test at LANES 20 and 24
+   * - 12
+     - Standing history macros are 784 um tall, and three in a column do
+       not fit a 1.8 mm core.
+     - major
+     - LANES set before the floorplan, macros with the pin edge horizontal,
+       a third row facing a second band.
+     - floorplan check in CI (orientation, channels between macros) and its
+       test with one macro turned
+   * - 13
+     - The die size left out 140 um per side of bond pad and seal-ring
+       offset.
+     - major
+     - Offset counted. The die is pad-limited at 2515 um, and the core
+       alone would need 2479 um.
+     - floorplan check in CI (utilisation, pad edges)
+   * - 14
+     - With a Gardner detector the loop-state fields came to 224 bits.
+     - major
+     - Mueller-Muller timing, a 191-bit loop state with the header bits
+       sharing the SNR sums, results at address ``32 + c``.
+     - single run in 8PSK, width check at elaboration of the demodulator
+   * - 15
+     - Rotated macros put their Metal4 supply bars parallel to the Metal5
+       stripes, which then cannot reach them.
+     - major
+     - Pin edge horizontal (R0 or MX), Metal5 stripes over the periphery
+       and the array band.
+     - supply and grid checks of the placement flow in CI, grid checks of
+       sign-off
+   * - 16
+     - SRAM data and mask hold is 1.0 to 1.06 ns at the slow corner, not
+       0.85 ns.
+     - minor
+     - Macros clocked about 0.8 ns early, hold padding for the rest.
+     - hold at the slow and fast corners in sign-off
+
+Second review
+=============
+
+All five cases are closed in the RTL and the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After silence the floor reaches zero. The threshold is then zero,
+       the clipped input adds nothing, and the channel never recovers.
+     - major
+     - The THR_MIN register (0x04, reset 0x0040) gives the threshold a
+       nonzero minimum, so a clipped input raises the floor by at least
+       one LSB.
+     - errors run (a silent channel, then noise and trails again)
+   * - 2
+     - A sidelobe of a partly received preamble opens a trail, and the real
+       peak that follows is ignored.
+     - major
+     - The estimator implements the restart rule. Until the header passes,
+       a flagged evaluation with a larger peak abandons the trail and
+       becomes the candidate.
+     - restart run
+   * - 3
+     - A new trail arrives on a pending channel and the host takes the
+       packet in the middle of it. The rest of the trail would be added to
+       a cleared buffer under the old sequence number.
+     - major
+     - The combiner implements the pending rule. The trail's soft bits are
+       discarded to its end, and the buffer and sequence number stay
+       unchanged.
+     - stall run
+   * - 4
+     - Scan capture paths are not timed when shift mode is analysed with
+       ``scan_en`` held at 1.
+     - major
+     - The shift-mode constraints (``constraints/shift.sdc``) set
+       ``test_mode`` to 1 and leave ``scan_en`` free. Only ``clk_core`` and
+       ``clk_tck`` are defined, so the muxed domains share ``clk_core`` and
+       need no exception.
+     - shift-mode timing in sign-off, not run yet
+   * - 5
+     - Loop state and fragment words in SRAM survive ``rst_n`` and BIST, so
+       after a reset a channel can resume a stale trail or combine into a
+       march pattern.
+     - blocker
+     - Init pass after every functional reset, BIST exit included, of 64
+       cycles in the state memory and 513 in the fragment memory, in
+       parallel, before samples are processed.
+     - resets run
+
+Checked and found sound
+=======================
+
+The plan review also checked these and found them sound: the 66-pad count,
+the spacing of word completions and the write queue, the 11-edge onset
+latency, the state-macro cycle split, fragment-buffer bandwidth in bursts,
+host bandwidth, SRAM read slack at the pin and the static drop against its
+budget.
+
+Three items did not hold once the design was built:
+
+- TDO was planned on a 4 mA tri-state pad, which is too slow for the
+  40 ns budget into 10 pF at the slow corner. TDO now uses the 16 mA
+  tri-state pad.
+- The preamble's sidelobes cannot stay within 4/32 in every bin. An
+  exhaustive search shows that no 32-symbol sequence goes below 7/32, which
+  ``0x487785C9`` reaches. Partly filled windows of strong trails therefore
+  pass the fraction test, and such trails open early and are corrected by
+  the restart rule of the second review's case 2.
+- The cell estimate of 32,000 was low. The first synthesis gives 51,745
+  cells at LANES = 16, and every LANES setting lies above 32,000. The die is
+  pad-limited, so the core still fits.

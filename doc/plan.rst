@@ -1,0 +1,1036 @@
+=======================
+asmara-mbrx design plan
+=======================
+
+The design
+==========
+
+asmara-mbrx receives 32 time-multiplexed meteor-burst channels of 8-bit I/Q
+from a down-converter. A correlator bank finds trail onsets against a
+32-symbol preamble, a shared estimator sets each trail's carrier and timing
+once, one time-shared demodulator tracks the trail, and a combiner adds soft
+bits from successive trails until a packet is complete and its CRC passes.
+Finished packets go to the host over a byte-wide port, which also carries
+register access.
+
+We build it as one flat level, ``asmara_mbrx``, in IHP SG13G2 with a 66-pad
+ring, nine SRAM macros and about 52,000 standard cells at 120 MHz. The pads,
+the boundary-scan cells and the core share one database, because the port
+budgets run from the pads to the core registers and a design of this size
+needs no partition for run time. What is seen at the pins and registers is
+specified in the interface specification.
+
+Data flow and rates
+===================
+
+The sample bus delivers one sample every 33.3 ns, so the core sees one sample
+every 4 core cycles and each channel every 128 cycles. That is 937.5 ksps per
+channel and, at four samples per symbol, one symbol of each channel every
+512 cycles (4.27 us).
+
+The core works in slots of exactly 4 cycles. A slot starts when the sample
+FIFO holds a sample, slots follow back to back while samples wait, and the
+units idle through a cycle with no slot. The FIFO ignores writes while it is
+full. Each entry carries the sample side's drop count, so the drops before a
+sample are counted when that sample is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Unit
+     - Job
+     - Memories
+     - Rate or budget
+   * - ``sample_in``
+     - Capture on ``clk_smp``, channel number counted from ``smp_sync``,
+       8-entry Gray-pointer FIFO into ``clk_core``
+     - flops
+     - 1 sample per 4 cycles
+   * - ``history``
+     - Masked 16-bit sample writes, read bursts for the correlator
+     - 4 x 256x64
+     - 1 write per 4 cycles, 8 reads per 16 cycles
+   * - ``correlator``
+     - 16 lanes, 4 phases by 4 frequency bins, noise floor, onset flag
+     - flops
+     - 1 evaluation per 16 cycles on average, flag 11 edges after the
+       first read
+   * - ``estimator``
+     - Frequency, phase, timing and amplitude from the candidate and the
+       confirming evaluation
+     - flops
+     - a new evaluation every 12 cycles, state written within 80 cycles
+   * - ``demod``
+     - Interpolation, derotation, decision-directed loops, soft bits, SNR
+     - 3 x 64x64
+     - 1 sample per slot
+   * - ``combiner``
+     - Soft-bit accumulation, completeness and CRC, packet readout
+     - 2 x 512x64
+     - 1 symbol per 16 cycles on average, 1 per 4 cycles in bursts
+   * - ``host_port``, ``regs``
+     - Byte streams each way on ``clk_host``, frames and registers
+     - flops
+     - 40 Mbyte/s each way
+   * - ``tap``, ``boundary_scan``, ``mbist``
+     - IEEE 1149.1 TAP, boundary scan, march test of all nine macros
+     - flops
+     - TCK 10 MHz, march at 120 MHz
+
+Host bandwidth
+--------------
+
+A packet frame is 36 bytes and the transmitter needs 38 ``clk_host`` cycles
+for it (0.95 us), so a shower that completes a packet on all 32 channels at
+once drains in 31.2 us. The shortest trail that completes a packet is 144
+symbols long (32 preamble, 2 guard, 24 header and 86 payload symbols in
+8PSK), or 614 us. All 32 channels together can therefore produce at most
+52,000 packets per second, which is 1.9 Mbyte/s or under 5% of the port.
+
+Units and memories
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Total area (mm2)
+     - User and contents
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - 784.48 x 118.78
+     - 0.373
+     - history, 32 words of 4 samples per channel
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 3
+     - 784.48 x 64.36
+     - 0.151
+     - state memory, a 192-bit word per address
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 2
+     - 784.48 x 191.34
+     - 0.300
+     - fragment buffers, one packet in progress per channel
+
+The nine macros cover 0.824 mm2. Each macro sits behind a wrapper
+(``sram_256x64``, ``sram_64x64``, ``sram_512x64``), whose output register is
+placed next to the macro pins with no logic in front of it. A functional reset
+only forces the macro enable low. The read data and the BIST stage of the
+wrapper have no reset, and the BIST controller holds its command at "clear"
+while it is off or in reset.
+
+History and correlator
+======================
+
+History layout
+--------------
+
+A history word is one symbol period of one channel, four consecutive samples
+in 64 bits. Sample phase ``p`` occupies bits ``[16p+15:16p]``, with I in the
+upper byte. With ``M = LANES/4`` macros, channel ``c`` owns a circle of
+``M * ceil(32/M)`` words, and word ``w`` lies in macro ``w mod M`` at address
+``c * ceil(32/M) + w div M``. Channel ``c`` starts its words at sample index
+``k`` with ``(k + c) mod 4 = 0``, where ``k`` counts the samples the channel
+has actually received. A channel with ``c mod 4`` other than 0 stores nothing
+before its first phase-0 sample, and a FIFO drop shifts the word boundaries of
+that channel by one sample. Word completions are spread over the frame, 12 to
+28 cycles apart (three gaps of 12 and one of 28 in every 512 cycles), 16 on
+average.
+
+Samples are written one at a time with the macro's bit mask. A write waits in
+a 2-entry queue while a read burst runs, because a burst of at most 8 cycles
+overlaps at most two later slots. The sample that completes a word is written
+before that word's evaluation reads it. The init pass writes zeros to all 256
+addresses, so a window word that was never written reads as zero, and every
+whole word is evaluated from the channel's first word on.
+
+Evaluation
+----------
+
+An evaluation reads the channel's 32 newest words in ``ceil(32/M)`` cycles,
+one word from each macro per cycle, with a separate address for each macro.
+For ``M = 4`` the four words of cycle ``t`` are preamble symbols ``4t`` to
+``4t+3`` and lie in one segment of 8 symbols. Which macro holds which
+preamble index follows the channel's write pointer, so we rotate the 2-bit
+preamble and weight coefficients and never the data. For ``M`` above 4 a
+cycle's words can straddle two segments, and each lane applies its own
+segment weight.
+
+The arithmetic below is bit-exact, and the reference model implements it in
+the same order.
+
+- The window is the channel's 32 newest words ``w = 0..31``, 0 the oldest.
+  ``s[w][p] = (I, Q)`` is the 8-bit signed sample of phase ``p`` in word
+  ``w``. The preamble symbol aligned with word ``w`` is ``pre[w] = +1`` when
+  ``PREAMBLE[w] = 0`` and ``-1`` otherwise.
+- Segment sums are ``S[p][k] = sum(w = 8k..8k+7) pre[w] * s[w][p]`` for
+  ``k = 0..3``, complex.
+- Bins are ``X[p][b] = sum(k) S[p][k] * (-j)^(b*k)`` for ``b = 0..3``.
+  Multiplying by ``-j`` maps ``(re, im)`` to ``(im, -re)``. Components are
+  14-bit signed and stay within +-4096.
+- The magnitude is ``M[p][b] = max(|re|, |im|) + (min(|re|, |im|) >> 1)``,
+  14 bits unsigned.
+- ``B[p] = max(b) M[p][b]``, and ``bin[p]`` is the lowest ``b`` that
+  reaches it.
+- ``A[p] = sum(w) |I| + |Q|`` over ``s[w][p]``, 14 bits unsigned.
+- The floor ``F`` of each channel is 20 bits unsigned with 6 fractional bits
+  and resets to ``8191 << 6``. The threshold is
+  ``T = max(min(((F >> 6) * K) >> 4, 16383), THR_MIN)``, computed from
+  ``F`` as it was before this evaluation, with ``K`` the THR_K register.
+- Phase ``p`` flags when ``B[p] > T`` and ``B[p] > (A[p] >> FRAC_SHIFT)``.
+- ``eval_flag`` is set when any phase flags. The winning phase is the
+  flagging phase with the largest ``B``, or the phase with the largest ``B``
+  when none flags, the lowest index winning a tie in both cases.
+- Only a channel with no open trail updates its floor, with
+  ``x = min(max(p) B[p], T)`` and
+  ``F = F + (((x << 6) - F) >>> FLOOR_SHIFT)``, the difference signed and the
+  shift arithmetic. A channel whose trail is open keeps its floor.
+
+THR_MIN keeps the floor from locking at zero after silence. With ``F = 0``
+and ``x = THR_MIN`` the update adds ``(THR_MIN << 6) >>> FLOOR_SHIFT``, which
+is at least one LSB for every shift up to 7 when THR_MIN is at least 2.
+
+The largest value of ``B`` is 6144. With the reset values of ``K`` (3.0) and
+FLOOR_SHIFT (6) the floor falls by at most 1/64 per evaluation, so a channel
+cannot flag for at least its first 88 evaluations (375 us) after reset,
+until ``(F >> 6) * K / 16`` drops below 6144.
+
+Preamble sidelobes
+------------------
+
+The preamble is ``0x487785C9``. We searched all 2^32 sequences
+exhaustively (``model/preamble_search.py``) for the lowest worst sidelobe over
+all window shifts and all four bins. No 32-symbol sequence goes below 7/32 of
+the main peak with the correlator's magnitude (max + min/2), or below
+sqrt(41)/32 = 6.40/32 with the exact one, and ``0x487785C9`` reaches both
+bounds. The first preamble, ``0x90A8E997``, reached 8/32 (sqrt(53)/32).
+The bound of 4/32 in every bin that the plan first asked for cannot be met
+by any sequence of this length.
+
+The fraction test (``A >> FRAC_SHIFT``) rejects the sidelobes of a full
+window and has no effect near the floor, but it cannot reject every partly
+filled window. For a noise-free trail on I with no carrier offset, whose
+newest ``32 - d`` words hold the first preamble symbols, ``A`` is ``32 - d``
+times the sample amplitude. Shifts below 16 that the table leaves out stay
+under 1/4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols before the full preamble (``d``)
+     - ``B`` (main peak 32)
+     - ``B / A``
+     - Passes 1/4
+   * - 3
+     - 7
+     - 0.241
+     - no
+   * - 8
+     - 7
+     - 0.292
+     - yes
+   * - 10, 12, 14
+     - 6
+     - 0.273 to 0.333
+     - yes
+   * - 16 and more
+     - 6 or less
+     - up to 1.0
+     - some
+
+In the model these partial windows flag on trails about 26 dB above the noise
+and stronger. Such a trail opens on a sidelobe and the restart rule replaces
+it with the main peak, often several times per trail, so TRAILS_RESTARTED
+counts during normal reception of strong trails.
+
+Onset latency
+-------------
+
+The onset flag must come at most 12 edges after the first read of an
+evaluation (edge 0). For ``M = 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Step
+   * - 0 to 7
+     - addresses presented to the four macros, one read each per edge
+   * - 1 to 8
+     - read data registered in the wrappers
+   * - 2 to 9
+     - lane products summed per phase and accumulated into 16 bins and four
+       ``A`` sums
+   * - 10
+     - magnitudes
+   * - 11
+     - threshold and fraction compare, winning phase, ``eval_valid``
+   * - 12
+     - spare
+
+With 5 or 6 macros the burst is 7 or 6 cycles, and ``eval_valid`` comes at
+edge 10 or 9. The 256-bit read bus converges on one adder tree inside this
+bound, so that logic cannot be spread out, and the floorplan places it at the
+middle of the correlator band.
+
+The configuration is sampled where each value is used: THR_K one cycle before
+the first read, THR_MIN at edge 8, FRAC_SHIFT at the flag edge and
+FLOOR_SHIFT when the floor is written, two cycles after ``eval_valid``.
+``trail_open[c]`` is sampled in the cycle before ``eval_valid``, which is the
+state before the estimator sees the evaluation.
+
+Crowded completions
+-------------------
+
+In normal operation word completions are at least 12 cycles apart and no
+evaluation is deferred. After FIFO drops two completions can come closer. A
+burst then starts at most once per three slots, and one request can wait. A
+request that finds the waiting entry full gets no evaluation and no floor
+update.
+
+Candidates, onset and restart
+=============================
+
+A flag is only a candidate, because the timing main lobe spans two
+evaluations. Each channel is idle, holds a candidate, or has an open trail
+(``trail_open[c] = 1``). At each evaluation of channel ``c``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - State
+     - Evaluation
+     - Action
+   * - idle
+     - ``eval_flag``
+     - store the record as the candidate in the channel's idle loop-state
+       word (address ``c``), go to candidate
+   * - candidate
+     - ``eval_flag`` and ``eval_peak`` above the candidate's peak
+     - replace the candidate
+   * - candidate
+     - no flag, or a peak not above the candidate's
+     - open the trail on the stored candidate, set ``trail_open[c]``, count
+       TRAILS_OPENED
+   * - open, ``header_done[c] = 0``
+     - ``eval_flag`` and ``eval_peak`` above the peak that opened the trail
+     - abandon the trail, count TRAILS_RESTARTED, store the record as the
+       candidate
+   * - open
+     - any other
+     - ignore
+
+The candidate takes 109 bits of the idle word, with the magnitudes of the
+winning phase and its two neighbours for the timing fraction. Phase 3 of one
+evaluation and phase 0 of the next are neighbours, so a phase-0 winner uses
+the old candidate's peak as its left neighbour only when that candidate won
+on phase 3, and takes a fraction of 0 otherwise. A trail opens at the
+evaluation after its peak, so the demodulator starts on the second guard
+symbol.
+
+Estimator
+=========
+
+The candidate stores ``X[b]`` and ``cross = (1+j) X[b+1] + (1-j) X[b-1]``,
+from which the two halves of the preamble are ``2 X[b] + cross`` and
+``2 X[b] - cross``. When the trail is confirmed, one CORDIC takes the angles
+of both halves, and the estimator sets:
+
+- the frequency to ``b * 8192 + delta / 4`` in units of 2^-18 cycle per
+  symbol, with ``delta`` the difference of the half angles and bins 2 and 3
+  taken as +2 and -1,
+- the phase at the second guard symbol to the mean of the half angles plus
+  ``b * (118 + fraction) / 128`` cycle plus ``35 * delta / 32``, which
+  carries it from the preamble centre over 118 samples and the timing
+  fraction at the bin frequency and over 70 samples at the residual,
+- the timing to ``(p + 2) * 512 + 8 * fraction``, from a parabolic fraction
+  to 1/64 sample,
+- the amplitude to a quarter of the peak,
+- the interpolator history to phases 1 to 3 of the confirming word.
+
+The estimator accepts a new evaluation every 12 cycles, the shortest gap
+between evaluations. The initial state must be written within 80 cycles of
+the confirming ``eval_valid``. The flag comes at most 27 cycles after the
+slot of the sample that completed the word, including a wait behind another
+channel's burst, and the demodulator reads the channel's state at its next
+slot, 128 cycles after that sample, so the bound leaves 128 - 27 - 80 = 21
+cycles. The RTL writes the state 17 to 22 cycles after ``eval_valid``. The
+estimator has the first claim on the free state-memory cycles and never
+writes a channel whose state is in flight in the demodulator.
+
+Demodulator
+===========
+
+State memory schedule
+---------------------
+
+The three 64x64 macros form one 192-bit word per address. Address ``c``
+holds the loop state of channel ``c`` (or its candidate while idle), and
+address ``32 + c`` its per-packet result. The loop state takes 191 bits. The
+layouts are given in the interface specification, section "State words".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot cycle
+     - Access
+   * - 0
+     - demodulator reads the loop state of ``slot_channel``
+   * - 1 and 3
+     - shared, in this order of priority: estimator initial-state writes,
+       candidate reads and writes, per-packet result writes and reads, host
+       reads through STATE_SELECT
+   * - 2
+     - demodulator writes back a state read in an earlier slot
+
+Host reads have the lowest priority and can wait.
+
+Pipeline
+--------
+
+The demodulator takes one sample per slot and advances only on slot cycles.
+Up to four channel states are in flight. Cycle ``n`` of slot ``S`` is written
+``S.n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - S.0
+     - read request (a sample whose channel is still in flight is skipped)
+   * - S.3
+     - decode the state, Farrow coefficients, sine and cosine table
+   * - S+1.0 to S+1.1
+     - parabolic Farrow interpolation
+   * - S+1.2 to S+2.2
+     - derotation
+   * - S+2.3
+     - decisions, Mueller-Muller error from sign decisions, soft values
+   * - S+3.0
+     - phase error, projection, normalisation, CRC-12 of the header
+   * - S+3.1
+     - loop updates and trail end
+   * - S+3.2
+     - write-back and outputs
+
+Mueller-Muller timing needs no mid-symbol sample. The second guard symbol is
+decided as -1.
+
+Trail end and outputs
+---------------------
+
+The demodulator decodes the 24-symbol header and ends the trail when any of
+these occurs:
+
+- the amplitude stays below END_LEVEL (in LSB) for 7 symbols in a row,
+- lock is lost: a counter rises by one when the phase error exceeds about
+  half the decision half-width and falls by one otherwise, and lock is lost
+  when it reaches 7,
+- the header check fails,
+- a symbol reaches position 255.
+
+During the header, lost lock or low amplitude only make the header fail at
+its end. Every trail that reaches its header end emits ``hdr_valid``, and a
+failed header also emits ``end_valid`` in the same cycle. An abandoned trail
+emits no ``end_valid``.
+
+The SNR of a trail is ``20 log10(signal sum / error sum) - 5 dB`` in 0.25 dB
+units, from the sums before the last symbol, and is 0 after a failed header.
+The recommended next rate is BPSK below RATE_SNR1, QPSK from RATE_SNR1 and
+8PSK from RATE_SNR2. A soft value is the component divided by 8 and
+saturated to +15 and -16. For 8PSK the symbol is turned by 22.5 degrees, and
+``b0`` comes from Im, ``b1`` from Re and ``b2`` from ``|Re| - |Im|``.
+
+Combiner
+========
+
+Channel ``c`` keeps its packet in macro ``c div 16`` at addresses
+``(c mod 16) * 32 + position div 8``. Byte ``position mod 8`` of a word
+(byte 0 in bits 7:0) is ``{received, soft_sum[6:0]}``, and the soft sum
+saturates at -64 and 63. The rules apply in this order:
+
+- A passing header while the channel is pending leaves the buffer and the
+  sequence number unchanged. Every symbol of that trail is discarded and
+  counted in SOFT_DISCARDS, even if the host takes the packet meanwhile.
+- A passing header on a channel that is not pending, with a sequence number
+  that differs from the stored one or with none stored, clears the channel's
+  32 words, counts BUFFER_CLEARS and stores the sequence number. The trail's
+  soft bits are then accumulated.
+- A passing header with the stored sequence number accumulates.
+- After a failed header the trail's soft bits are discarded without being
+  counted.
+- Soft bits at positions 256 and above are dropped one by one, so a symbol
+  that straddles position 255 keeps its lower bits.
+- At the end of a trail that was combining, the combiner reads the 32 words.
+  When every position has been received and the CRC of the hard decisions
+  passes, the channel becomes pending and the packet is queued
+  (PACKETS_QUEUED). When the packet is complete but the CRC fails, CRC_FAILS
+  counts and the buffer is kept. An incomplete buffer is kept.
+- When the host port has sent the whole packet frame, the 32 words and the
+  pending bit are cleared. The stored sequence number stays, so a later trail
+  with the same number combines into the cleared buffer without a
+  BUFFER_CLEARS.
+
+A header passes when its check is correct and lock held through it. Trails
+with a failed header, discarded trails and trails without a header run no
+check, count no CRC_FAILS and store no SNR or rate. The frame carries the SNR
+and next rate of the trail whose end completed the packet.
+
+Events for one channel in the same cycle are taken as header, then symbol,
+then trail end. Trail-end checks run one at a time, lowest channel first,
+while the symbol pipeline is idle. Queued packets wait in a 32-entry channel
+FIFO and are sent in the order they were queued. The clear on a new sequence
+number is lazy: the first update of each word starts from zero, and words
+left untouched are zeroed before the check, which is the same at the ports as
+an immediate clear.
+
+Host port and registers
+=======================
+
+The host port runs on ``clk_host`` and reaches the core over fixed-phase
+timed paths. Its core side resets with ``rst_n`` and with the host domain's
+own reset. A reset of the host domain alone restarts the frame in progress
+from its first byte and keeps the configuration.
+
+A FLOOR read takes ``floor_value`` three cycles after ``floor_sel``
+changes, because the correlator registers the value one cycle after
+``floor_sel`` and may hold it for one more cycle.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk_core``
+     - pad ``clk``
+     - 8.333 ns, 40 ns in shift
+     - func, shift, mbist
+   * - ``clk_smp``
+     - pad ``smp_clk``, asynchronous
+     - 33.333 ns
+     - func, mbist
+   * - ``clk_tck``
+     - pad ``jtag_tck``, asynchronous
+     - 100 ns
+     - func, shift, mbist
+   * - ``clk_host``
+     - ``clk_core`` / 3, on the output of ``u_core/u_clocks/u_host_clk_buf``
+     - 25 ns
+     - func, mbist
+   * - ``clk_host_fwd``
+     - output port ``host_clk``
+     - 25 ns
+     - func, mbist
+
+A modulo-3 counter on ``clk_core`` drives a flop that is high for one core
+cycle in three, and a kit buffer after it carries ``clk_host``. Its rising
+edge follows a ``clk_core`` rising edge by a fixed delay, so paths between
+the two domains are timed and not synchronised. A path from ``clk_core`` into
+``clk_host`` at the same edge must cover that delay for hold, and the router
+repairs the few that fall short. The EXTEST select of ``host_clk`` is a clock
+mux cell, because the pin carries a clock.
+
+Samples cross from ``clk_smp`` through the FIFO, with a 2-flop synchroniser
+(``sync_2ff``) on each Gray pointer bit. The BIST select and start levels
+cross from ``clk_tck`` into ``clk_core`` through ``sync_2ff``, and the BIST
+status crosses back in the TAP.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reset
+     - Scope
+     - Minimum length
+   * - ``rst_n``
+     - ``clk_core``, ``clk_smp`` and ``clk_host`` domains, asserted
+       asynchronously in all three and released through a ``reset_sync`` in
+       each
+     - 267 ns (8 ``clk_smp`` periods, 32 core cycles) with all clocks
+       running
+   * - ``jtag_trst_n``
+     - the TAP alone (``clk_tck`` domain)
+     - 100 ns (one TCK period), or five TCK cycles with TMS high
+   * - BIST selection
+     - all three functional domains held in reset, except the BIST
+       controller and the SRAM wrappers
+     - as long as MBIST stays in the instruction register
+
+The ``rst_n`` minimum gives each functional domain at least 8 edges of its
+clock in reset, which clears all pipeline valid bits and both sides of
+the FIFO handshake with margin over its 2-flop synchronisers. ``rst_n`` does
+not reset the TAP.
+
+Four synchronisers release the resets. ``u_reset_bist`` takes ``rst_n``
+alone and resets the BIST controller and the clock divider. ``u_reset_core``,
+``u_reset_smp`` and ``u_reset_host`` take ``rst_n`` together with the BIST
+hold, which is ignored in test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Released after ``rst_n`` rises
+     - Released after the BIST hold ends
+   * - BIST controller and clock divider
+     - 2nd ``clk`` edge
+     - not held
+   * - core
+     - 2nd ``clk`` edge
+     - 2 core cycles
+   * - sample
+     - 2 ``clk_smp`` edges, about 6 core cycles
+     - about 7.6 core cycles
+   * - host
+     - about 7.5 core cycles
+     - 5 core cycles
+
+Because assertion is common and asynchronous, both FIFO pointers are zero
+before either side leaves reset. The core always leaves reset first. Until
+the sample domain follows, the FIFO is empty and no slot starts, and until
+the host domain follows, the host port accepts nothing. A TAP reset while
+MBIST is selected ends BIST through the exit sequence, and the functional
+domains then go through the init pass.
+
+In simulation the testbench drives ``rst_n`` and ``jtag_trst_n`` high before
+pulling them low, because an asynchronous reset that is low from time zero
+has no falling edge and is never applied.
+
+Init pass
+---------
+
+After each release of the core reset (power-up, ``rst_n`` or BIST exit) the
+units clear their memories in parallel:
+
+- the state memory writes all 64 addresses to zero (loop state idle, result
+  words empty) in 64 cycles,
+- the combiner writes all 512 addresses of both fragment macros to zero in
+  513 cycles,
+- the history writes zeros to all 256 addresses in 256 cycles.
+
+``units_ready`` is the AND of the state-memory and combiner done flags, so it
+rises 513 cycles after the core reset is released, and STATUS.READY follows
+it. Until then samples are taken from the FIFO and discarded, neither
+processed nor counted as dropped. Register access works during the pass.
+
+Modes
+-----
+
+- ``func``: all clocks as above.
+- ``shift``: ``test_mode`` = 1, ``scan_en`` = 1, ``clk_core`` at 40 ns. All
+  scanned flops are clocked by ``clk_core``, the ``clk_smp`` and ``clk_host``
+  domains through ``clock_mux`` cells. The reset synchronisers pass the
+  ``rst_n`` pad straight through, so the tester controls reset.
+- ``mbist``: functional clocks, MBIST selected, the core held in reset
+  except the BIST controller and the SRAM wrappers.
+
+The ``clk_tck`` domain (TAP, boundary scan, BIST control) is not scanned and
+keeps ``jtag_tck`` in all modes. Every other flop on a functional clock is
+swapped for its scan twin, except the first stage of each synchroniser,
+which gives 7,763 scan flops. The flow stitches them by position into the 8
+chains after the first placement.
+
+Shift-mode timing
+-----------------
+
+The shift-mode constraints time shift and capture together:
+
+- ``test_mode`` is set to 1 by case analysis and ``scan_en`` is left free, so
+  both the scan input and the functional input of every scan flop are
+  checked for setup and hold.
+- Only ``clk_core`` (40 ns) and ``clk_tck`` (100 ns) are defined.
+  ``clk_smp`` and ``clk_host`` do not exist in this mode, so there is no
+  exception between the muxed domains.
+- The tester inputs (``scan_en``, ``rst_n``, the sample bus and clock pins,
+  and the host inputs) and the tester outputs (the host outputs and
+  ``host_clk``) are timed against ``clk_core`` with the budgets of the
+  interface specification. ``rst_n`` is therefore timed as a data input,
+  because the synchronisers are bypassed.
+- The only exceptions are on TCK: the BIST select and start crossings into
+  ``clk_core`` are bounded to 8.333 ns, the crossings into the TAP and the
+  EXTEST paths to the tester outputs to 50 ns, and ``jtag_trst_n`` to 50 ns.
+  Hold is not checked on these paths.
+
+Memory BIST
+===========
+
+BIST is selected from the TAP and runs March C- over all addresses of the
+nine macros in parallel, at 120 MHz. While it is selected the functional
+domains are held in reset and both memory enables of each macro are low.
+``A_BIST_EN`` comes from a ``clk_core`` register with idle cycles on each
+side of each change, as the SRAM datasheet requires. Each wrapper holds the
+local register stage and compares its read data. Leaving BIST stops the march, drops ``A_BIST_EN``, releases the functional
+reset and starts the init pass, because the macros then hold march patterns.
+The sequence, its cycle counts and the status bits are in the interface
+specification.
+
+Floorplan
+=========
+
+Die and core size
+-----------------
+
+The die is square and takes the larger of the pad-limited and the
+core-limited size. Each side of the die costs 340 um outside the core: 70 um
+of seal-ring offset, the 70 um bond pad, the 180 um pad and 20 um for the
+core ring.
+
+The pad ring is set by the east edge, which holds 22 pads (18 signals and 4
+supplies) 80 um wide with at least 5 um between them. With two corners and
+their offsets the pad-limited die is
+22 x 80 + 23 x 5 + 2 x (70 + 70 + 180) = 2515 um.
+
+We count utilisation as macro and cell area over the core area outside the
+keep-out, which is a square of a fifth of the core side, 4% of the core. The
+first synthesis gives 791,380 um2 of cells, and the macros cover 824,394 um2.
+At the specification's 52% the core alone would need a side of
+sqrt((791,380 + 824,394) / (0.52 x 0.96)) = 1799 um, a die of 2479 um. The
+die is therefore pad-limited at 2515 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Lower-left corner (um)
+   * - Die
+     - 2515 x 2515
+     - (0, 0)
+   * - Core
+     - 1834.56 x 1833.30
+     - (340.32, 340.20)
+   * - Keep-out
+     - 367.20 x 370.44
+     - (1807.68, 1803.06)
+
+The core edge is snapped to the site grid, and the keep-out is a fifth of the
+core width rounded out to whole sites and rows. Utilisation is 50.1% with the
+synthesized cells and 55.3% after the scan swap and setup repair, which add
+about 171,000 um2. The west edge holds 20 pads, the south 15 and the north 9,
+each spread evenly along its row.
+
+The keep-out holds no cell, fill, stripe or signal wire, with obstructions on
+every metal layer. It is reserved for the next revision's process monitor and
+fuse bank.
+
+Macro placement
+---------------
+
+The floorplan follows the data from west to east. The IHP macros have all
+their pins on the bottom edge, and their Metal4 supply bars run across the
+short side. All macros therefore keep the pin edge horizontal, R0 above a
+logic band and MX below it, so that the bars run north-south under the
+Metal5 stripes. Macros stand in horizontal strips, in pairs that face a
+shared band, with channels of at least 40 um to each other and to the core
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Lower-left corner (um)
+     - Orientation
+     - Faces
+   * - history 0, 1
+     - (380.64, 400.68), (1205.28, 400.68)
+     - MX
+     - correlator band
+   * - history 2, 3
+     - (380.64, 771.12), (1205.28, 771.12)
+     - R0
+     - correlator band
+   * - state 0, 1
+     - (380.64, 933.66), (1205.28, 933.66)
+     - MX
+     - demodulator band
+   * - state 2
+     - (380.64, 1198.26)
+     - R0
+     - demodulator band
+   * - fragment 0
+     - (1350.72, 1198.26)
+     - MX
+     - combiner band
+   * - fragment 1
+     - (1350.72, 1568.70)
+     - R0
+     - combiner band
+
+- South: a 60 um band under the first history row holds clock, reset, TAP,
+  boundary-scan control and the BIST controller near their pads.
+- The correlator band between the history rows is 252 um high. A row of two
+  history macros is 2 x 784.48 + 40 = 1609 um wide. The sample path enters
+  the band from the west pads, and the adder tree sits at its middle.
+- The demodulator band between the state macros is 200 um high. The
+  estimator and demodulator fill it and the open area above state macro 2.
+- The combiner band between the fragment macros is 179 um high, which is
+  what remains below the keep-out with a 43 um channel. The host port sits
+  at the east pads.
+
+The correlator and demodulator band heights are settings of the floorplan,
+rounded up to whole rows. With 5 or 6 history macros a third row would face a
+second band.
+
+SRAM timing
+-----------
+
+The figures in this section come from the macros' Liberty and abstract views
+and are estimates. Each SRAM output is registered next to its pin, because
+clock to output at the slow corner is 5.2 to 5.5 ns for the 256x64 and 64x64
+macros and 6.45 to 6.75 ns for the 512x64. Each macro is clocked about
+0.8 ns ahead of its registers. That leaves
+8.333 + 0.8 - 6.75 - 0.15 - 0.25 = 1.98 ns for the wire to the register of a
+512x64 macro and 3.23 ns for the others. The macros' input hold is 1.0 to
+1.06 ns at the slow corner, and the early clock covers 0.8 ns of it. Hold
+padding covers the rest where the wire does not. The BIST controller reaches
+each macro through the wrapper's register stage.
+
+Routing layers
+--------------
+
+Signals are routed on Metal2 to Metal5, within the Metal1 to Metal5 that the
+specification allows, and Metal1 is left to cell pins and rails. TopMetal1
+and TopMetal2 carry only power. Metal5 stripes cross the macros' Metal4
+supply bars and share the layer with the history read bus.
+
+Port timing budgets
+===================
+
+The budgets are set in the interface specification. Here we derive the
+margin left inside the chip at the slow corner. We allow 0.4 ns for flop
+setup and uncertainty and 0.35 ns for clock to output, and take the pad
+delays from the kit's I/O library at 10 pF and 1 ns input transitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad cell
+     - Delay at the slow corner (ns)
+   * - ``sg13g2_IOPadIn``, pad to core, falling (rising 0.2)
+     - 1.1
+   * - ``sg13g2_IOPadOut16mA``, 10 pF
+     - 4.3
+   * - ``sg13g2_IOPadTriOut4mA``, 10 pF, data and enable
+     - 8.8 to 8.9
+   * - ``sg13g2_IOPadTriOut16mA``, 10 pF, data and enable
+     - 4.4
+
+- Sample bus. Data arrive up to 15 ns after ``smp_clk`` at its pad and are
+  captured at the next rising edge. That leaves 33.3 - 15 - 1.1 - 0.4 =
+  16.8 ns plus the clock insertion delay. The minimum input delay is 0, so
+  hold needs about the sample clock's insertion delay on each data input,
+  which the router adds.
+- Host inputs. The host answers on ``host_clk``, which leaves the chip
+  through a 16 mA pad, and its data arrive up to 13.5 ns after that edge at
+  the port. The internal ``clk_host`` edge comes 4.3 ns before ``host_clk``
+  at the port, so 25 - 4.3 - 13.5 - 1.1 - 0.4 = 5.7 ns remain for the wire
+  and the input flop. Hold has the same 4.3 ns in its favour.
+- Host outputs. Data and ``host_clk`` leave through the same pad type at the
+  same load, so the pad delays cancel, and 25 - 11 - 0.25 = 13.75 ns remain
+  for clock to output and wire. Hold at the 0 ns minimum rests on the
+  launching flop's clock to output, so the output flops are placed at their
+  pads.
+- JTAG inputs. TMS and TDI arrive up to 40 ns after TCK rises and are
+  captured at the next rising edge, which leaves about 58 ns. Hold needs
+  delay as on the sample bus.
+- TDO. IEEE 1149.1 launches TDO on the falling edge, and the tester samples
+  it at the next rising edge minus the 40 ns budget. That leaves
+  100 - 50 - 40 - 0.25 = 9.75 ns for the TCK input pad (1.1 ns), the clock
+  tree, clock to output and the pad. A 4 mA tri-state pad would take 8.8 ns
+  at 10 pF and miss by 0.5 ns before any clock tree or wire, so TDO uses the
+  16 mA tri-state pad, which takes 4.4 ns and leaves about 3.9 ns.
+
+Power
+=====
+
+The static IR-drop limit is 2% per rail at 1.25 times the peak workload, a
+meteor shower with trails open on all 32 channels. Drop is linear in current,
+so the limit is 1.6% at the workload itself, 19.2 mV of 1.2 V on each of VDD
+and VSS (24 mV at 1.25 times). The chip is one level, so the whole budget
+belongs to it.
+
+Current density must stay under 70% of the technology LEF's DC limit in every
+segment and via at 1.25 times the workload, which is 56% of the limit at the
+workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF DC limit (mA/um)
+     - 70% at 1.25 x (mA/um)
+     - 56% at the workload (mA/um)
+   * - Metal1
+     - 1.0
+     - 0.70
+     - 0.56
+   * - Metal2 to Metal5
+     - 2.0
+     - 1.40
+     - 1.12
+   * - TopMetal1
+     - 15
+     - 10.5
+     - 8.4
+   * - TopMetal2
+     - 16
+     - 11.2
+     - 8.96
+
+The via layers are held to 70% of their LEF values in the same way.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layers
+     - Dimensions
+   * - core ring, VSS inside and VDD outside
+     - TopMetal1, TopMetal2
+     - 6 um wide, 2 um apart, 3 um from the core
+   * - stripes
+     - TopMetal1, TopMetal2
+     - 4 um wide at 60 um pitch
+   * - stripes over the SRAMs
+     - Metal5
+     - 2 um wide at 10 um pitch
+   * - standard-cell rails
+     - Metal1
+     - 0.44 um, on every row
+   * - pad straps
+     - TopMetal1 or TopMetal2
+     - 30 um wide, one per core supply pad
+
+The Metal5 pitch is below the height of both the periphery and the array band
+of each macro, so the stripes cross the Metal4 bars of both in either
+orientation. The kit's supply pads have no supply pin on the side that faces
+the core, so each of the twelve core supply pads (six VDD and six VSS, at
+least one pair on each edge) is joined to its ring by its own strap. A 30 um
+strap carries about 250 mA at the workload within 56% of the TopMetal1
+limit, so the six straps of a rail carry about 1.5 A. The VDD and VSS pads
+nearest the keep-out on the north and east edges reach the core through the
+ring around it, because no stripe enters the corner.
+
+The drop and current figures will come from the power analysis of the routed
+design with the workload run's activity. The SRAM share of them rests on the
+macros' abstract power views and will be an estimate.
+
+Size and LANES
+==============
+
+The correlator lanes move the size most. LANES = 16, 20 and 24 take 4, 5
+and 6 history macros with the same throughput. The first synthesis, at the
+slow corner and at LANES = 16, gives 51,745 cells against the planned
+32,000. The correlator alone has 17,295 cells (231,835 um2). The onset
+detector (history and correlator) was also synthesized alone at each setting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - History macros
+     - Onset detector cells
+     - Chip cells
+   * - 16
+     - 4
+     - about 19,100
+     - 51,745
+   * - 20
+     - 5
+     - about 25,900
+     - about 58,500
+   * - 24
+     - 6
+     - about 27,300
+     - about 59,900
+
+The chip figures for 20 and 24 lanes add the onset detector's growth to the
+first synthesis. Synthesized alone, the estimator, demodulator and state
+memory take about 16,100 cells, and the combiner, registers and host port
+about 9,500. Every setting lies above 32,000 cells, so we chose LANES = 16,
+the nearest. The die is pad-limited at this size, so the extra cells cost no
+area. At 20 or 24 lanes the 12-bit BIST status holds failure bits for only
+four history macros, and the correlator's word-index output, which the
+estimator does not use, is too narrow for circles of 35 and 36 words.
+Neither setting is built.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 30 30
+
+   * - Figure
+     - Target
+     - Result
+     - Run
+   * - Standard cells
+     - about 32,000
+     - 51,745
+     - first synthesis, slow corner
+   * - Die
+     - core or pads
+     - 2515 um, pad-limited
+     - floorplan
+   * - Utilisation
+     - 52%
+     - 50.1% at synthesis, 55.3% placed
+     - floorplan check in CI
+   * - ``clk_core`` setup WNS
+     - 0 ns or more
+     - +0.45 ns after setup repair, -2.67 ns before
+     - first placement of the flow through global placement, ideal clocks,
+       slow corner
+   * - Scan
+     - 8 chains
+     - 7,763 flops in 8 chains
+     - placement
+   * - Onset latency
+     - 12 edges
+     - 11 edges at LANES = 16
+     - correlator RTL
+
+The slack includes paths at the SRAM pins, whose timing is an estimate from
+the macros' abstract views. Clock tree, hold repair, routing, IR drop, current
+density, DRC and LVS have not been run.
+
+The demodulator was measured in its own unit testbench with its own trail
+generator, 16 trails per point and a 3 dB fade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - All 16 headers pass from
+     - Bit errors
+   * - BPSK
+     - 6 dB
+     - none from 10 dB
+   * - QPSK
+     - 8 dB
+     - none from 16 dB
+   * - 8PSK
+     - 8 dB
+     - 4 at 18 dB, none at 20 dB
+
+The run table in ``runs/`` holds each figure as it is measured.
