@@ -70,8 +70,8 @@ and im0 to im3. The 14-bit values are written as 16-bit two's complement. The
 unit test drives THR_K = 0x30, THR_MIN = 0x40, FRAC_SHIFT = 2,
 FLOOR_SHIFT = 2 and trail_open = 0.
 
-The history macros are not cleared by reset, so the windows of a channel's
-first 32 complete words hold data that was never written. The file therefore
+The design clears the history macros after reset, but the file does not rely
+on it: a unit test may start from any memory contents. The file therefore
 starts every channel at its 33rd complete word, the one holding samples k0 + 128
 to k0 + 131 with k0 = (-c) mod 4. A partial word before k0 may raise an
 evaluation in the design, and it is never compared. Every channel is zero for
