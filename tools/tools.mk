@@ -34,3 +34,8 @@ sed -e '/^ *pad_cell : true;/d' -e '/^ *is_pad : true;/d' $(PLATFORM_DIR)/lib/sg
 sed -e "s|LIBERTY|'$(subst $(space),'$(comma) ',$(strip $(EQUIV_JOB_LIBS)))'|" -e 's|THREADS|$(THREADS)|' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > run.log 2>&1; status=$$?; grep -h 'Verdict' run.log; exit $$status
 endef
+
+# CHECK SIMULATIONS
+# The check scripts fill in the file list, the bench's top module and the seed. Cell models run
+# without their timing.
+SIM_RUN = poppy sim --threads 2 -nospecify -f {files} --top {top} --seed {seed}
