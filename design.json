@@ -108,9 +108,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc",
-      "constraints/mbist.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

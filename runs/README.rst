@@ -1,0 +1,36 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner on ``clk_core``
+unless the row says otherwise; "ideal" means before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - placement 1a
+     - global placement, before setup repair
+     - -2.670 (ideal)
+     - -22.20
+     - not timed
+     - none reported
+     - not run
+     - 782,802 at synthesis
+     - ``placement_1.rst``
+   * - placement 1b
+     - global placement, setup repair
+     - +0.450 (ideal)
+     - 0.00
+     - not timed
+     - none reported
+     - not run
+     - 1,786,934 with the macros, after scan and repair
+     - ``placement_1.rst``
