@@ -5,7 +5,12 @@ BUILD := build/$(DESIGN)
 include flow/settings/platform.mk
 include flow/settings/floorplan.mk
 include flow/settings/place.mk
+include flow/settings/cts.mk
+include flow/settings/route.mk
+include flow/settings/finish.mk
 include tools/tools.mk
+include scripts/checks.mk
+include scripts/corr.mk
 
 PACKAGES := rtl/mbrx_pkg.sv $(sort $(filter-out rtl/mbrx_pkg.sv,$(wildcard rtl/*_pkg.sv)))
 RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*.sv)))
@@ -23,7 +28,7 @@ SIGNOFF_CONFIG := signoff/asmara_mbrx.toml
 PYTHON ?= python3
 
 .DEFAULT_GOAL := ci-flow
-.PHONY: synth floorplan place equivalence early check-floorplan check-floorplan-fails ci-flow FORCE
+.PHONY: synth floorplan place cts route eco layout picture equivalence early check-floorplan check-floorplan-fails ci-flow FORCE
 
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the content of its inputs changes, so dates alone never
@@ -40,6 +45,20 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 
 $(BUILD)/place.stamp: $(BUILD)/floorplan.def FORCE
 	@$(call stamp,$< $(SDC) $(SETTINGS) flow/libraries.tcl flow/place.tcl flow/scan_stitch.tcl)
+
+LAYOUT_TCL := flow/corners.tcl flow/modes.tcl flow/report.tcl
+
+$(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
+	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/cts.tcl)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
+	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/route.tcl)
+
+$(BUILD)/eco.stamp: $(BUILD)/routed.def FORCE
+	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/eco.tcl)
+
+$(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
+	@$(call stamp,$< flow/settings/finish.mk flow/gds.py flow/fill.py)
 
 $(BUILD)/early.stamp: $(BUILD)/placed.def FORCE
 	@$(call stamp,$< $(SDC) $(SIGNOFF_CONFIG) signoff/asmara_mbrx.limits.toml)
@@ -70,6 +89,50 @@ $(BUILD)/placed.def $(BUILD)/placed.v &: $(BUILD)/place.stamp
 	$(PNR_RUN) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@grep -h '^scan:\|^wns\|^tns\|^clk_core\|utilization' $(BUILD)/place.log
 
+# CLOCK TREE
+cts: $(BUILD)/cts.def
+
+$(BUILD)/cts.def: $(BUILD)/cts.stamp
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	@grep -ah '^placed\|^tree\|^repaired' $(BUILD)/cts.log
+
+# ROUTING
+route: $(BUILD)/routed.def
+
+$(BUILD)/routed.def: $(BUILD)/route.stamp
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@grep -ah '^global\|^repaired\|^routed' $(BUILD)/route.log
+
+# ECO ON THE ROUTED DATABASE
+eco: $(BUILD)/final.def
+
+$(BUILD)/final.def: $(BUILD)/eco.stamp
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
+	@grep -ah '^routed\|^eco\|^final' $(BUILD)/eco.log
+
+# GDS
+# Cells from the kit's layouts, then the kit's seal ring on the die's edge, then fill.
+layout: $(BUILD)/final.def $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$(BUILD)/merged.gds > $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; exit 1; }
+	die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/final.def); \
+	  klayout -n sg13g2 -zz -r $(SEAL_RING_SCRIPT) -rd width=$$die -rd height=$$die \
+	  -rd input=$(BUILD)/merged.gds -rd output=$(BUILD)/sealed.gds >> $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	klayout -zz -r flow/fill.py -rd def_file=$(BUILD)/final.def -rd input=$(BUILD)/sealed.gds -rd output=$@ >> $(BUILD)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep -h '^gds:\|^fill:' $(BUILD)/gds.log
+	rm -f $(BUILD)/merged.gds $(BUILD)/sealed.gds
+
+picture: doc/layout.png
+
+$(BUILD)/layout.png: $(BUILD)/final.gds scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds_file=$< -rd png_file=$@ -rd size=$(PICTURE_SIZE)
+
+doc/layout.png: $(BUILD)/layout.png
+	cp $< $@
+
 # CHECKS
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --settings flow/settings/floorplan.mk flow/settings/place.mk --def
 
@@ -99,3 +162,26 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
 ci-flow: check-floorplan check-floorplan-fails early equivalence
 
 FORCE:
+
+# MODEL, BENCH AND CONTINUOUS INTEGRATION
+.PHONY: model-test cases bench ci
+
+model-test:
+	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
+
+# The generated cases are committed; this target remakes them and fails if they differ.
+cases:
+	cd model && $(PYTHON) gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench \
+	  > build/signoff-bench.log 2>&1; status=$$?; tail -8 build/signoff-bench.log; exit $$status
+
+# Current density needs the routed design and the sign-off run's currents, so it stays out of CI.
+CI_CHECKS := check-scan check-scan-fails check-reset-x check-reset-x-fails check-onset-latency check-onset-latency-fails \
+  check-corr check-corr-fails
+
+ci: model-test cases bench ci-flow $(CI_CHECKS)

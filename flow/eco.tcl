@@ -1,0 +1,57 @@
+source flow/corners.tcl
+read_db $::env(RESULTS_DIR)/routed.odb
+set ::clock_tree_built 1
+source flow/modes.tcl
+source flow/report.tcl
+source flow/parasitics.tcl
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(LAYER_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(LAYER_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYER_ADJUST_UPPER)
+
+# TIMING ON EXTRACTED WIRES
+extract_corners $::env(RESULTS_DIR)/routed
+report_scenes routed
+
+# REPAIR ROUNDS
+# Each round repairs on the wires that the last one extracted. Fillers go for the repair and come
+# back behind it, and only the nets that the repair touched are routed again.
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  remove_fillers
+  global_route -start_incremental -allow_congestion
+  repair_design -cap_margin 5 -slew_margin 5
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $::env(RESULTS_DIR)/eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS)
+  extract_corners $::env(RESULTS_DIR)/eco_$round
+  report_scenes "eco $round"
+}
+
+# CHECKS
+check_placement -verbose
+check_antennas -report_file $::env(RESULTS_DIR)/eco_antenna.rpt
+
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2_Filler400 sg13g2_Filler1000
+  sg13g2_Filler2000 sg13g2_Filler4000 sg13g2_Filler10000 sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $::env(RESULTS_DIR)/final.v
+
+# REPORTS
+report_scenes final
+report_sram_advance final
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/final_limits.rpt
+foreach corner {slow fast} {
+  report_clock_skew -scenes $corner > $::env(RESULTS_DIR)/final_skew_$corner.rpt
+  report_clock_latency -scenes $corner > $::env(RESULTS_DIR)/final_latency_$corner.rpt
+}
+report_wire_length -summary
+report_design_area
