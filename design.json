@@ -94,7 +94,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single",
+      "+test=host",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=tap",
+      "+test=clocks",
+      "+test=errors",
+      "+test=stall",
+      "+test=positions",
+      "+test=restart"
     ]
   },
   "spec": "doc/plan.rst",
