@@ -33,9 +33,11 @@ proc put_macro {name x y orientation} {
 # HISTORY
 # Two rows of two face the correlator band between them: the south row is mirrored so that its
 # pins face north, and the adder tree takes the middle of the band.
-lassign [put_macro [lindex $history 0] [expr {$core_x0 + $channel}] [expr {$core_y0 + $::env(SOUTH_BAND)}] MX] \
+# The columns stand against the west edge and leave a wide gap between them, which carries the
+# correlator's outputs north to the estimator and the demodulator.
+lassign [put_macro [lindex $history 0] [expr {$core_x0 + $::env(MACRO_WEST_GAP)}] [expr {$core_y0 + $::env(SOUTH_BAND)}] MX] \
   west_x south_row_y west_end south_row_top
-lassign [put_macro [lindex $history 1] [expr {$west_end + $channel}] $south_row_y MX] east_x
+lassign [put_macro [lindex $history 1] [expr {$west_end + $::env(MACRO_MIDDLE_GAP)}] $south_row_y MX] east_x
 lassign [put_macro [lindex $history 2] $west_x [expr {$south_row_top + $::env(CORRELATOR_BAND)}] R0] - north_row_y - north_row_top
 put_macro [lindex $history 3] $east_x $north_row_y R0
 

@@ -13,6 +13,8 @@ export CORE_RING_SPACE = 20
 # MACROS
 export MACRO_CHANNEL = 40
 export MACRO_HALO = 5
+export MACRO_WEST_GAP = 10
+export MACRO_MIDDLE_GAP = 200
 export SOUTH_BAND = 60
 export CORRELATOR_BAND = 250
 export DEMOD_BAND = 200
