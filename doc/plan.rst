@@ -737,7 +737,7 @@ their pins on the bottom edge, and their Metal4 supply bars run across the
 short side. All macros therefore keep the pin edge horizontal, R0 above a
 logic band and MX below it, so that the bars run north-south under the
 Metal5 stripes. Macros stand in horizontal strips, in pairs that face a
-shared band, with channels of at least 40 um to each other and to the core
+shared band, with channels of at least 40 um to each other, and 10 um or more to the core
 edge.
 
 .. list-table::
@@ -748,19 +748,19 @@ edge.
      - Orientation
      - Faces
    * - history 0, 1
-     - (380.64, 400.68), (1205.28, 400.68)
+     - (350.40, 400.68), (1334.88, 400.68)
      - MX
      - correlator band
    * - history 2, 3
-     - (380.64, 771.12), (1205.28, 771.12)
+     - (350.40, 771.12), (1334.88, 771.12)
      - R0
      - correlator band
    * - state 0, 1
-     - (380.64, 933.66), (1205.28, 933.66)
+     - (350.40, 933.66), (1334.88, 933.66)
      - MX
      - demodulator band
    * - state 2
-     - (380.64, 1198.26)
+     - (350.40, 1198.26)
      - R0
      - demodulator band
    * - fragment 0
@@ -774,9 +774,13 @@ edge.
 
 - South: a 60 um band under the first history row holds clock, reset, TAP,
   boundary-scan control and the BIST controller near their pads.
-- The correlator band between the history rows is 252 um high. A row of two
-  history macros is 2 x 784.48 + 40 = 1609 um wide. The sample path enters
-  the band from the west pads, and the adder tree sits at its middle.
+- The correlator band between the history rows is 252 um high. The two
+  columns of history and state macros stand 10 um from the west core edge
+  with a 200 um gap between them, so a row is 2 x 784.48 + 200 = 1769 um
+  wide. The sample path enters the band from the west pads, the adder tree
+  sits at its middle, and the gap carries the correlator's outputs north to
+  the estimator and the demodulator. With a 40 um gap the band's buses
+  overflowed there and the router left 1,783 markers (run record layout 1).
 - The demodulator band between the state macros is 200 um high. The
   estimator and demodulator fill it and the open area above state macro 2.
 - The combiner band between the fragment macros is 179 um high, which is
@@ -1008,11 +1012,20 @@ Results
    * - Onset latency
      - 12 edges
      - 11 edges at LANES = 16
-     - correlator RTL
+     - correlator unit test against the model
+   * - Setup and hold after routing
+     - 0 ns or more in every mode and corner
+     - setup +0.100 ns, hold +0.111 ns
+     - layout 1 (flow timing after the ECO); the sign-off slack and clocks
+       checks pass on it
+   * - Throughput
+     - 29,970 ksps, no drop
+     - 30,001 ksps, 0 dropped
+     - testbench workload run
 
 The slack includes paths at the SRAM pins, whose timing is an estimate from
-the macros' abstract views. Clock tree, hold repair, routing, IR drop, current
-density, DRC and LVS have not been run.
+the macros' abstract views. IR drop and current density have not been
+measured yet, and DRC and LVS still fail on the items in the pending list.
 
 The demodulator was measured in its own unit testbench with its own trail
 generator, 16 trails per point and a 3 dB fade:

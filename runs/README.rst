@@ -34,3 +34,21 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - not run
      - 1,786,934 with the macros, after scan and repair
      - ``placement_1.rst``
+   * - layout 1a (40 um history gap)
+     - routed, ECO, GDS
+     - -0.67
+     - -8.3
+     - +0.111
+     - about 6,400 tracks
+     - 1,783 router markers
+     - not recorded
+     - ``layout_1.rst``
+   * - layout 1b (200 um history gap)
+     - routed, ECO, GDS
+     - +0.100
+     - 0.00
+     - +0.111
+     - about 3,100 tracks at global route, none left after detailed routing
+     - 5 router markers (supply), 4 density windows and 2 TopMetal spacing markers in DRC
+     - not recorded
+     - ``layout_1.rst``
