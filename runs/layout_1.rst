@@ -62,5 +62,25 @@ What is still open
   rejects and sign-off counts as routing above Metal5.
 - Four 800 um density windows around the SRAM columns are at 24.4 to 24.9% against 25% on
   Metal2 and Metal3, and two TopMetal spacing markers stand beside the grid.
-- Power, IR drop, current density and the netlist checks on the routed layout were not run in
-  this pass. ``runs/README.rst`` gives the sign-off run that followed.
+- The netlist checks (equivalence, structure, crossings, gate simulation), DRC and LVS were not
+  run on this committed layout; the DRC and LVS items above come from an equal layout built in
+  a scratch folder.
+
+Sign-off run layout_1
+---------------------
+
+``signoff run --only slack,clocks,electrical,placement,macros,grid,routing,antenna,power,ir``
+on the committed layout. slack, clocks, antenna, placement, macros and grid pass; the pending
+rows for slack, clocks and antenna were removed. The workload run on the final netlist gave::
+
+    power_mw 78.39 (internal 56.77, switching 21.60, clock 15.26, macros 11.39, pads 5.71)
+    ir_drop_pct 0.575, ir_drop_mv 6.90 (limit 1.6% at the workload)
+
+The project's current-density script on that run's currents, scaled by 1.25::
+
+    current: 758432 segments and vias, worst 43.9% of the DC limit at 1.25x (bar 70%), PASS
+
+The worst segment is a Metal1 rail at the west core edge. The script reads a cut layer's
+limit per cut, as the kit states it (0.4 mA for a Via1 to Via4 cut); read per square micron
+it would allow 14 uA a cut, less than a minimum Metal1 wire carries, which we take as not
+meant. Routing and electrical stay open with the items listed above.
