@@ -98,6 +98,7 @@
       "+test=single",
       "+test=host",
       "+test=resets +verilator+rand+reset+2",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+8",
       "+test=tap",
       "+test=clocks",
       "+test=errors",
