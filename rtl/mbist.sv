@@ -78,16 +78,19 @@ module mbist
   assign last_address = descending ? (address == 9'd0) : (address == LAST_ADDRESS);
 
   // CONTROL
+  // Reset leaves the hold on for 8 cycles, so that the divided host clock runs while the
+  // host domain's reset is still asserted. Its synchroniser is then cleared by a clock
+  // edge as well as by the level, which a simulation from a random start needs.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= OFF;
-      wait_count <= '0;
+      state <= DISABLE;
+      wait_count <= 3'd7;
       start_previous <= 1'b0;
       start_pending <= 1'b0;
       element <= '0;
       step <= 1'b0;
       address <= '0;
-      bist_hold <= 1'b0;
+      bist_hold <= 1'b1;
       mbist_cmd <= '0;
       mbist_cmd[MBIST_CLEAR] <= 1'b1;
       done <= 1'b0;
