@@ -393,4 +393,23 @@ module estimator
   assign est_channel = request_init ? init_channel : record_channel;
   assign est_wdata = data_from_init ? STATE_WORD_BITS'(init_state) : STATE_WORD_BITS'(record);
 
+  // ASSERTIONS
+  // Each property is a plain expression, because the Yosys reader takes no implication. The
+  // linter takes the reset in disable iff for a synchronous use and warns on the 80-cycle
+  // history of $past, so both checks are waived for the assertions alone.
+  // verilator lint_off SYNCASYNCNET
+  // verilator lint_off TICKCOUNT
+
+  // The confirming evaluation opens the trail, so an initial state granted more than 80 cycles
+  // after it finds the trail already open 80 cycles before the grant.
+  initial_state_deadline : assert property (@(posedge clk) disable iff (!rst_n)
+    !(est_ack && request_init) || (($past(trail_open, 80) & (32'd1 << init_channel)) == '0));
+
+  // Record free for each new evaluation
+  record_free : assert property (@(posedge clk) disable iff (!rst_n)
+    !((store || confirm) && (write_pending || read_pending || (read_waiting && !est_rvalid))));
+
+  // verilator lint_on TICKCOUNT
+  // verilator lint_on SYNCASYNCNET
+
 endmodule
