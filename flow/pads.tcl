@@ -59,5 +59,32 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 }
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]]
-place_io_terminals u_pad_*/pad
+
+# PORT PINS
+# Each port gets one pin, on Metal5 over its pad cell's signal pin. Signals stay at or below Metal5, and
+# the router then sees one terminal for each port.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+set pinned 0
+foreach inst [$block getInsts] {
+  if {![string match PAD* [[$inst getMaster] getType]]} continue
+  set iterm [$inst findITerm pad]
+  if {$iterm eq "NULL"} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer eq $metal5} {
+        odb::dbBox_create $bpin $metal5 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      }
+    }
+    $bpin setPlacementStatus FIRM
+    incr pinned
+  }
+}
+puts "pads: $pinned port pins on Metal5"
 remove_io_rows
