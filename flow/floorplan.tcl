@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
   }
 }
 set usable_share [expr {1.0 - $::env(KEEPOUT_SHARE) ** 2}]
-set core_need [expr {sqrt(($::env(CELL_AREA) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0 * $usable_share))}]
+set core_need [expr {sqrt(($::env(CELL_AREA) * $::env(CELL_GROWTH) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0 * $usable_share))}]
 set pad_offset [expr {$::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE)}]
 set ring_depth [expr {$pad_offset + $::env(IO_LENGTH) + $::env(CORE_RING_SPACE)}]
 set most_pads [tcl::mathfunc::max {*}[lmap edge {west east north south} {llength $pads($edge)}]]

@@ -146,12 +146,12 @@ from = ["test_mode", "scan_en"]
 reason = "test controls, set before the clocks start and held"
 
 # SUPPLY
-# Where the straps leave the twelve core supply pads, on the pad-limited die of 2515 um
+# On the feed straps of the twelve core supply pads, on the die of 2567 um
 [power]
-sources.VDD = [["TopMetal2", 320.0, 1211.0], ["TopMetal2", 2195.0, 2067.0], ["TopMetal2", 424.0, 2195.0],
-               ["TopMetal2", 1882.0, 2195.0], ["TopMetal2", 383.0, 320.0], ["TopMetal2", 2008.0, 320.0]]
-sources.VSS = [["TopMetal2", 320.0, 1304.0], ["TopMetal2", 2195.0, 2152.0], ["TopMetal1", 633.0, 2195.0],
-               ["TopMetal1", 2091.0, 2195.0], ["TopMetal1", 508.0, 320.0], ["TopMetal1", 2133.0, 320.0]]
+sources.VDD = [["TopMetal2", 305.0, 1235.0], ["TopMetal2", 2262.0, 2116.0], ["TopMetal2", 427.0, 2262.0],
+               ["TopMetal2", 1926.0, 2262.0], ["TopMetal2", 384.0, 305.0], ["TopMetal2", 2054.0, 305.0]]
+sources.VSS = [["TopMetal2", 318.0, 1334.0], ["TopMetal2", 2248.0, 2203.0], ["TopMetal1", 629.0, 2248.0],
+               ["TopMetal1", 2140.0, 2248.0], ["TopMetal1", 509.0, 318.0], ["TopMetal1", 2183.0, 318.0]]
 
 # SCAN
 [[inserted]]
