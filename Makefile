@@ -161,6 +161,24 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
 
 ci-flow: check-floorplan check-floorplan-fails early equivalence
 
+# SIGN-OFF
+# Layout to GDS with its ECO, every check of the sign-off command, then the own scripts on the
+# routed netlist and on the currents of that run. Every script runs even when an earlier one fails.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-x check-reset-x-fails \
+  check-onset-latency check-onset-latency-fails check-corr check-corr-fails check-current check-current-fails
+
+.PHONY: signoff
+signoff: layout picture
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > build/signoff-$(DESIGN).log 2>&1 || status=1; \
+	grep -v '^        ' build/signoff-$(DESIGN).log | tail -45; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_SCRIPTS) SCAN_NETLIST=$(BUILD)/final.v RESET_NETLIST=$(BUILD)/final.v \
+	  CURRENT_IR=$(SIGNOFF_OUT)/ir || status=1; \
+	exit $$status
+
 FORCE:
 
 # MODEL, BENCH AND CONTINUOUS INTEGRATION
