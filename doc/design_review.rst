@@ -89,15 +89,17 @@ Plan review
      - major
      - Initial state written within 80 cycles of the confirming flag, and
        the estimator writes first in cycles 1 and 3.
-     - workload run. The assertion on the deadline is not written yet.
+     - assertion ``initial_state_deadline`` in the estimator, live in every
+       run (17 to 19 cycles seen); it fired on a copy with a bound of 18
    * - 9
      - Evaluations come 12 cycles apart three times per 512 cycles, and a
        16-cycle estimator falls behind in a shower until its inputs are
        overwritten.
      - major
      - Estimator start interval of 12 cycles.
-     - workload run with onsets on all 32 channels within one symbol. The
-       assertion that no flagged evaluation is dropped is not written yet.
+     - workload run with onsets on all 32 channels within one symbol, and
+       assertion ``record_free`` in the estimator, live in every run; it
+       fired on a copy with a 16-cycle start interval
    * - 10
      - Noise rises sixfold under an interferer, every evaluation flags,
        none updates the floor, and the threshold stays low.

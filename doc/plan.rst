@@ -580,7 +580,11 @@ not reset the TAP.
 Four synchronisers release the resets. ``u_reset_bist`` takes ``rst_n``
 alone and resets the BIST controller and the clock divider. ``u_reset_core``,
 ``u_reset_smp`` and ``u_reset_host`` take ``rst_n`` together with the BIST
-hold, which is ignored in test mode.
+hold, which is ignored in test mode. The hold resets to 1 and clears 8 cycles
+after the BIST controller leaves reset, so that ``clk_host`` runs while the
+host domain's reset is still asserted. Without it, a simulation from a random
+start never resets the host port, because the divider is itself held in
+reset and the host reset has no edge (resets run from seeds 5 and 8).
 
 .. list-table::
    :header-rows: 1
@@ -592,13 +596,13 @@ hold, which is ignored in test mode.
      - 2nd ``clk`` edge
      - not held
    * - core
-     - 2nd ``clk`` edge
+     - 12th ``clk`` edge
      - 2 core cycles
    * - sample
-     - 2 ``clk_smp`` edges, about 6 core cycles
+     - about 17.6 core cycles
      - about 7.6 core cycles
    * - host
-     - about 7.5 core cycles
+     - about 15 core cycles
      - 5 core cycles
 
 Because assertion is common and asynchronous, both FIFO pointers are zero
