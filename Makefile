@@ -192,7 +192,7 @@ cases:
 	cd model && $(PYTHON) gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/bench \
