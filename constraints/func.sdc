@@ -10,9 +10,11 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # SAMPLE BUS
+# The board sees each clock at its pad, so the sample and JTAG budgets count from the clock's pin edge.
+# The host port counts from its forwarded clock.
 set sample_inputs [get_ports {smp_sync smp_i[*] smp_q[*]}]
-set_input_delay {*}[at_mean_arrival clk_smp] -max 15.0 $sample_inputs
-set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $sample_inputs
+set_input_delay -clock clk_smp -max 15.0 $sample_inputs
+set_input_delay -clock clk_smp -min 0.0 $sample_inputs
 
 # HOST PORT
 set host_inputs [get_ports {host_rx_data[*] host_rx_valid host_tx_ready}]
@@ -25,15 +27,15 @@ set_output_delay {*}[at_mean_arrival clk_host_fwd] -min 0.0 $host_outputs
 
 # JTAG
 set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival clk_tck] -max 40.0 $jtag_inputs
-set_input_delay {*}[at_mean_arrival clk_tck] -min 0.0 $jtag_inputs
-set_output_delay {*}[at_mean_arrival clk_tck] -max 40.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival clk_tck] -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock clk_tck -max 40.0 $jtag_inputs
+set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
+set_output_delay -clock clk_tck -max 40.0 [get_ports jtag_tdo]
+set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]
 
 # BOUNDARY SCAN
 # host_clk carries clk_host_fwd and is data only in EXTEST, where the tester reads it on TCK.
-set_output_delay {*}[at_mean_arrival clk_tck] -max 40.0 [get_ports host_clk]
-set_output_delay {*}[at_mean_arrival clk_tck] -min 0.0 [get_ports host_clk]
+set_output_delay -clock clk_tck -max 40.0 [get_ports host_clk]
+set_output_delay -clock clk_tck -min 0.0 [get_ports host_clk]
 
 # RESETS
 set_input_delay 0.0 -clock clk_core [get_ports rst_n]
@@ -56,14 +58,12 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
-# SCAN HOPS
-# Chains are stitched by location and can pass between a clk_host and a clk_smp flop, which share no
-# functional path. With scan_en low such a hop carries nothing; one core period bounds it as it bounds
-# the FIFO crossing.
+# SCAN HOP
+# Chains are stitched by location, and one passes from the host reset synchroniser to the sample one,
+# clocks that share no functional path. With scan_en low the hop carries nothing; one core period
+# bounds it as it bounds the FIFO crossing.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_smp]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_host]
 set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_host]
 
 # SCAN INPUTS
 # smp_i[7:0] also feed the first flop of each scan chain, which runs on clk_core. With scan_en low that

@@ -7,20 +7,21 @@ source constraints/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 
 # TESTER PORTS
+# The tester sees each clock at its pad, so the budgets count from the clock's pin edge.
 set tester_inputs [get_ports {scan_en rst_n smp_clk smp_sync smp_i[*] smp_q[*] host_rx_data[*] host_rx_valid host_tx_ready}]
-set_input_delay {*}[at_mean_arrival clk_core] -max 10.0 $tester_inputs
-set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 $tester_inputs
+set_input_delay -clock clk_core -max 10.0 $tester_inputs
+set_input_delay -clock clk_core -min 0.0 $tester_inputs
 
 set tester_outputs [get_ports {host_tx_data[*] host_tx_valid host_rx_ready host_clk}]
-set_output_delay {*}[at_mean_arrival clk_core] -max 10.0 $tester_outputs
-set_output_delay {*}[at_mean_arrival clk_core] -min 0.0 $tester_outputs
+set_output_delay -clock clk_core -max 10.0 $tester_outputs
+set_output_delay -clock clk_core -min 0.0 $tester_outputs
 
 # JTAG
 set jtag_inputs [get_ports {jtag_tms jtag_tdi}]
-set_input_delay {*}[at_mean_arrival clk_tck] -max 40.0 $jtag_inputs
-set_input_delay {*}[at_mean_arrival clk_tck] -min 0.0 $jtag_inputs
-set_output_delay {*}[at_mean_arrival clk_tck] -max 40.0 [get_ports jtag_tdo]
-set_output_delay {*}[at_mean_arrival clk_tck] -min 0.0 [get_ports jtag_tdo]
+set_input_delay -clock clk_tck -max 40.0 $jtag_inputs
+set_input_delay -clock clk_tck -min 0.0 $jtag_inputs
+set_output_delay -clock clk_tck -max 40.0 [get_ports jtag_tdo]
+set_output_delay -clock clk_tck -min 0.0 [get_ports jtag_tdo]
 
 set_input_delay 0.0 -clock clk_tck [get_ports jtag_trst_n]
 
