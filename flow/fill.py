@@ -6,15 +6,16 @@ import pya
 # Run as: klayout -zz -r flow/fill.py -rd def_file=DEF -rd input=GDS -rd output=GDS
 
 # Tiles follow each layer's direction and keep 0.43 um off drawn metal, so that they fit between
-# routed wires and between the cells' Metal1 rails. Metal2 is the sparsest layer, so it gets more
-# passes of shorter tiles, some on shifted grids, in what the first leaves free. Metal3 gets some too,
-# since windows beside the SRAM columns fell under 25% on both layers. No tile is
+# routed wires and between the cells' Metal1 rails. Metal2 is the sparsest layer, so it gets wider
+# first tiles and more passes of shorter ones, some on shifted grids, in what the first leaves free.
+# Metal3 gets some too, since windows beside the SRAM columns fell under 25% on both layers. No tile is
 # narrower than the 1 um that the extra rules ask of fill.
 # layer: [(tile width, tile height, step x, step y[, shift of the grid in x and y]), ...]
 METALS = {
     "Metal1": (8, [(5.0, 1.2, 5.6, 1.8)]),
-    "Metal2": (10, [(1.2, 5.0, 1.65, 5.45), (1.0, 2.0, 1.45, 2.45), (1.0, 1.0, 1.45, 1.45),
-                    (1.0, 1.0, 1.45, 1.45, 0.7), (1.0, 1.0, 1.45, 1.45, 0.35)]),
+    "Metal2": (10, [(1.6, 5.0, 2.05, 5.45), (1.0, 2.0, 1.45, 2.45), (1.0, 1.0, 1.45, 1.45),
+                    (1.0, 1.0, 1.45, 1.45, 0.7), (1.0, 1.0, 1.45, 1.45, 0.35), (1.0, 1.0, 1.45, 1.45, 1.05),
+                    (1.0, 1.0, 1.45, 1.45, 0.175)]),
     "Metal3": (30, [(5.0, 1.2, 5.6, 1.8), (2.0, 1.0, 2.45, 1.45), (1.0, 1.0, 1.45, 1.45),
                     (1.0, 1.0, 1.45, 1.45, 0.7)]),
     "Metal4": (50, [(1.2, 5.0, 1.8, 5.6)]),
