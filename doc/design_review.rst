@@ -127,8 +127,8 @@ Plan review
      - The die size left out 140 um per side of bond pad and seal-ring
        offset.
      - major
-     - Offset counted. The die is pad-limited at 2515 um, and the core
-       alone would need 2479 um.
+     - Offset counted. The pad ring needs a die of 2515 um, and the core at
+       52% after scan and repair needs 2567 um, which is the die.
      - floorplan check in CI (utilisation, pad edges)
    * - 14
      - With a Gardner detector the loop-state fields came to 224 bits.
@@ -229,5 +229,6 @@ Three items did not hold once the design was built:
   pass the fraction test, and such trails open early and are corrected by
   the restart rule of the second review's case 2.
 - The cell estimate of 32,000 was low. The first synthesis gives 51,745
-  cells at LANES = 16, and every LANES setting lies above 32,000. The die is
-  pad-limited, so the core still fits.
+  cells at LANES = 16, and every LANES setting lies above 32,000. The core
+  grows to a side of 1886 um for 52% and sets the die at 2567 um, 52 um
+  more than the pad ring needs.

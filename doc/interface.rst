@@ -293,7 +293,10 @@ belongs to channel 0, with or without ``smp_sync``.
 The chip processes samples only after its init pass (STATUS.READY = 1).
 Samples before that are discarded and not counted. When the sample clock runs
 faster than a quarter of ``clk``, the 8-entry FIFO overflows, and each
-overflow drops one sample of one channel and counts it in DROPPED. When it
+overflow drops one sample of one channel and counts it in DROPPED. Each
+FIFO entry carries a 4-bit count of the samples dropped ahead of it, so
+DROPPED is exact while fewer than 16 samples are dropped between two taken
+ones, which holds up to about 17 times the nominal sample rate. When it
 runs slower, slots idle and nothing is lost.
 
 Host port
@@ -910,6 +913,7 @@ reaches it.
   packets in progress and all pending packets are lost. The macros thus see
   at least four idle cycles on each side of each ``A_BIST_EN`` change.
 - Abort. A march that is stopped leaves both running and done at 0.
+- Reset. ``rst_n`` resets the BIST controller and clears the status.
 
 The status register is captured in Capture-DR and shifted out least
 significant bit first. Bits shifted in are ignored. The TAP takes the status

@@ -702,10 +702,13 @@ their offsets the pad-limited die is
 
 We count utilisation as macro and cell area over the core area outside the
 keep-out, which is a square of a fifth of the core side, 4% of the core. The
-first synthesis gives 791,380 um2 of cells, and the macros cover 824,394 um2.
-At the specification's 52% the core alone would need a side of
-sqrt((791,380 + 824,394) / (0.52 x 0.96)) = 1799 um, a die of 2479 um. The
-die is therefore pad-limited at 2515 um.
+synthesis gives 792,813 um2 of cells, and the macros cover 824,595 um2. The
+scan swap and setup repair add a fifth to the cell area before the
+utilisation is measured at placement (949,450 um2 in run layout 2), so the
+core is sized on 1.2 times the synthesized area. At the specification's 52%
+it needs a side of
+sqrt((1.2 x 792,813 + 824,595) / (0.52 x 0.96)) = 1886 um, a die of 2567 um.
+That is larger than the pad ring needs, so the core sets the die.
 
 .. list-table::
    :header-rows: 1
@@ -714,20 +717,20 @@ die is therefore pad-limited at 2515 um.
      - Size (um)
      - Lower-left corner (um)
    * - Die
-     - 2515 x 2515
+     - 2567 x 2567
      - (0, 0)
    * - Core
-     - 1834.56 x 1833.30
+     - 1886.40 x 1886.22
      - (340.32, 340.20)
    * - Keep-out
-     - 367.20 x 370.44
-     - (1807.68, 1803.06)
+     - 377.28 x 378.00
+     - (1849.44, 1848.42)
 
 The core edge is snapped to the site grid, and the keep-out is a fifth of the
-core width rounded out to whole sites and rows. Utilisation is 50.1% with the
-synthesized cells and 55.3% after the scan swap and setup repair, which add
-about 171,000 um2. The west edge holds 20 pads, the south 15 and the north 9,
-each spread evenly along its row.
+core width rounded out to whole sites and rows. The floorplan check measures
+52.0% at placement on the committed layout (layout 3). The west edge holds
+20 pads, the east 22, the south 15 and the north 9, each spread evenly along
+its row.
 
 The keep-out holds no cell, fill, stripe or signal wire, with obstructions on
 every metal layer. It is reserved for the next revision's process monitor and
@@ -768,11 +771,11 @@ edge.
      - R0
      - demodulator band
    * - fragment 0
-     - (1350.72, 1198.26)
+     - (1402.56, 1198.26)
      - MX
      - combiner band
    * - fragment 1
-     - (1350.72, 1568.70)
+     - (1402.56, 1614.06)
      - R0
      - combiner band
 
@@ -787,7 +790,7 @@ edge.
   overflowed there and the router left 1,783 markers (run record layout 1).
 - The demodulator band between the state macros is 200 um high. The
   estimator and demodulator fill it and the open area above state macro 2.
-- The combiner band between the fragment macros is 179 um high, which is
+- The combiner band between the fragment macros is 224 um high, which is
   what remains below the keep-out with a 43 um channel. The host port sits
   at the east pads.
 
@@ -975,11 +978,19 @@ The chip figures for 20 and 24 lanes add the onset detector's growth to the
 first synthesis. Synthesized alone, the estimator, demodulator and state
 memory take about 16,100 cells, and the combiner, registers and host port
 about 9,500. Every setting lies above 32,000 cells, so we chose LANES = 16,
-the nearest. The die is pad-limited at this size, so the extra cells cost no
-area. At 20 or 24 lanes the 12-bit BIST status holds failure bits for only
+the nearest. At 20 or 24 lanes the 12-bit BIST status holds failure bits for only
 four history macros, and the correlator's word-index output, which the
 estimator does not use, is too narrow for circles of 35 and 36 words.
 Neither setting is built.
+
+RTL freeze
+==========
+
+The RTL is frozen at the netlist of layout 3. At freeze the die is 2567 um
+square and the core 1886.40 x 1886.22 um, the size at which the macros and the
+cells after scan and setup repair fill 52% of the core outside the keep-out,
+and the floorplan check measures 52.0% at placement. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 Results
 =======
@@ -998,12 +1009,12 @@ Results
      - first synthesis, slow corner
    * - Die
      - core or pads
-     - 2515 um, pad-limited
+     - 2567 um, set by the core
      - floorplan
    * - Utilisation
      - 52%
-     - 50.1% at synthesis, 55.3% placed
-     - floorplan check in CI
+     - 52.0% placed
+     - floorplan check in CI, layout 3
    * - ``clk_core`` setup WNS
      - 0 ns or more
      - +0.45 ns after setup repair, -2.67 ns before

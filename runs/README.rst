@@ -52,3 +52,21 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - 5 router markers (supply), 4 density windows and 2 TopMetal spacing markers in DRC
      - not recorded
      - ``layout_1.rst``
+   * - layout 2 (straps, port pins)
+     - routed, ECO, GDS
+     - +0.161
+     - 0.00
+     - +0.111
+     - not recorded
+     - 0 router markers
+     - not recorded
+     - ``layout_2.rst``
+   * - layout 3 (2567 um die, 52%)
+     - routed, ECO, GDS
+     - +0.182
+     - 0.00
+     - +0.112
+     - 294 tracks over adjusted capacity at global route, none after detailed routing
+     - 0 router markers; sign-off DRC in ``signoff_1.rst``
+     - 1,815,291 with the macros, after the ECO
+     - ``layout_2.rst``
