@@ -941,9 +941,14 @@ limit, so the six straps of a rail carry about 1.5 A. The VDD and VSS pads
 nearest the keep-out on the north and east edges reach the core through the
 ring around it, because no stripe enters the corner.
 
-The drop and current figures will come from the power analysis of the routed
-design with the workload run's activity. The SRAM share of them rests on the
-macros' abstract power views and will be an estimate.
+The straps take their layer from the pad buses and the ring. In the pads the
+VSS bus lies on the core side of the VDD bus and runs on TopMetal1 through
+every pad and filler, so VDD straps run on TopMetal2. A VSS strap crosses the
+outer VDD ring on the top layer that this side of the ring does not use, and
+steps down to its own ring through TopVia2 cuts. Each strap keeps 5 um from
+the other rail's stripes, which run on past the inner ring, and the stripes
+are centred on the core so that none runs within 15 um of the ring. The drop
+and current figures of the routed design are in the results below.
 
 Size and LANES
 ==============
@@ -1005,8 +1010,8 @@ Results
      - Run
    * - Standard cells
      - about 32,000
-     - 51,745
-     - first synthesis, slow corner
+     - 51,941
+     - synthesis, slow corner (run record signoff 1)
    * - Die
      - core or pads
      - 2567 um, set by the core
@@ -1030,20 +1035,21 @@ Results
      - correlator unit test against the model
    * - Setup and hold after routing
      - 0 ns or more in every mode and corner
-     - setup +0.100 ns, hold +0.111 ns
-     - layout 1 (flow timing after the ECO); the sign-off slack and clocks
-       checks pass on it
+     - setup +0.221 ns, hold +0.015 ns
+     - sign-off slack check on the final layout, extracted, slow, typical
+       and fast corners (run record signoff 1)
    * - Throughput
      - 29,970 ksps, no drop
      - 30,001 ksps, 0 dropped
      - testbench workload run
 
 The slack includes paths at the SRAM pins, whose timing is an estimate from
-the macros' abstract views. On the routed layout the workload draws
-78.4 mW, the static drop is 0.57% of the supply against the 1.6% budget, and
-the worst supply segment carries 43.9% of its DC limit at 1.25 times the
-workload (run layout 1). DRC and LVS still fail on the items in the pending
-list.
+the macros' abstract views. On layout 3 the workload draws 79.2 mW, the
+static drop is 0.42% of the supply against the 1.6% budget, and the worst
+supply segment carries 41.3% of its DC limit at 1.25 times the workload (run
+record signoff 1). The SRAM share of power rests on the macros' abstract
+views and is an estimate. LVS passes, and DRC left two Metal2 density
+windows, for which the fill was made denser.
 
 The demodulator was measured in its own unit testbench with its own trail
 generator, 16 trails per point and a 3 dB fade:
