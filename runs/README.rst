@@ -70,3 +70,21 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - 0 router markers; sign-off DRC in ``signoff_1.rst``
      - 1,815,291 with the macros, after the ECO
      - ``layout_2.rst``
+   * - signoff 1 (whole run, layout 3)
+     - sign-off, every check
+     - +0.256 (extracted)
+     - 0.00
+     - +0.111
+     - none
+     - 2 density windows (Metal2); LVS clean
+     - 990,896 cells without the macros
+     - ``signoff_1.rst``
+   * - timing 4 (layout 4, budgets on the pin edge)
+     - sign-off timing checks
+     - +0.221 (extracted)
+     - 0.00
+     - -0.018 (shift, fast, 5 endpoints)
+     - none
+     - not run
+     - not recorded
+     - ``signoff_1.rst``
