@@ -18,7 +18,7 @@ report_scenes routed
 
 # TESTER INPUT HOLD
 # In shift at the fast corner sign-off reads the hold of host_rx_data into the receive register 0.3 ns
-# worse than the flow, which sees no miss there (-0.009 ns on bit 0 in sign-off). Each bit gets one
+# worse than the flow, whose shift clocks are ideal (-0.009 ns on bit 0 in sign-off). Each bit gets one
 # delay cell ahead of the register, which the functional setup budget of 13.5 ns leaves room for.
 foreach pin [get_pins u_core/u_host/u_rx/rx_data*/D] {
   set name [string map {/ _ [ _ ] _ $ _} [get_full_name $pin]]

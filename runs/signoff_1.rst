@@ -74,5 +74,9 @@ which cleared them
 and left one tester input, ``host_rx_data[0]`` into the receive register, at -0.009 ns, where
 the flow saw no miss at all. The ECO puts one delay cell ahead of each receive-register bit.
 On that database the sign-off slack check passes all 63 items, setup +0.221 ns and hold
-+0.015 ns. The cause of the gap between the flow's timing and sign-off's behind the test
-clock muxes is not found yet.
++0.015 ns. The cause of the gap was found after this: the flow's sessions propagate clocks only as a side
+effect of the port-budget helper that the constraints call, and since the shift constraints
+count from the pin edge they no longer call it, so the flow timed shift mode with ideal
+clocks after the tree. The fix is an explicit ``set_propagated_clock`` once the tree is built;
+with it the wider ECO margin and the receive-register delay cells should no longer be needed.
+It changes the layout, so it is left for the next pass and not made here.

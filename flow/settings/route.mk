@@ -16,8 +16,8 @@ export ANTENNA_MARGIN = 10
 export ROUTE_ITERATIONS = 64
 
 # ECO ON THE ROUTED DATABASE
-# Sign-off reads hold up to 0.13 ns worse than the flow on scan paths between the test clock muxes'
-# trees at the fast corner (run signoff 1), so the ECO repairs hold to a wider margin than the tree.
+# The flow times shift mode with ideal clocks after the tree, where sign-off found hold misses of up
+# to 0.018 ns on scan paths (run signoff 1), so the ECO repairs hold to a wider margin than the tree.
 export ECO_ROUNDS = 2
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.25
