@@ -1037,19 +1037,19 @@ Results
      - 0 ns or more in every mode and corner
      - setup +0.221 ns, hold +0.015 ns
      - sign-off slack check on the final layout, extracted, slow, typical
-       and fast corners (run record signoff 1)
+       and fast corners (run record signoff 2)
    * - Throughput
      - 29,970 ksps, no drop
      - 30,001 ksps, 0 dropped
      - testbench workload run
 
 The slack includes paths at the SRAM pins, whose timing is an estimate from
-the macros' abstract views. On layout 3 the workload draws 79.2 mW, the
-static drop is 0.42% of the supply against the 1.6% budget, and the worst
-supply segment carries 41.3% of its DC limit at 1.25 times the workload (run
-record signoff 1). The SRAM share of power rests on the macros' abstract
-views and is an estimate. LVS passes, and DRC left two Metal2 density
-windows, for which the fill was made denser.
+the macros' abstract views. On the final layout the workload draws 79.9 mW,
+the static drop is 0.42% of the supply against the 1.6% budget, and the worst
+supply segment carries 61.9% of its DC limit at 1.25 times the workload (run
+record signoff 2). The SRAM share of power rests on the macros' abstract
+views and is an estimate. LVS passes, and DRC leaves one Metal2 density
+window at 24.49% against 25%.
 
 The demodulator was measured in its own unit testbench with its own trail
 generator, 16 trails per point and a 3 dB fade:

@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner on ``clk_core``
+One row for each run that decided something. ``signoff.csv`` holds the main figures of the last
+whole sign-off run, written by the sign-off command's ``--record`` and compared by its record
+check. Timing is at the slow corner on ``clk_core``
 unless the row says otherwise; "ideal" means before the clock tree.
 
 .. list-table::
@@ -88,3 +90,12 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - not run
      - not recorded
      - ``signoff_1.rst``
+   * - signoff 2 (whole run, final layout)
+     - sign-off, every check
+     - +0.221 (extracted)
+     - 0.00
+     - +0.015 (shift, fast)
+     - none
+     - 1 Metal2 density window at 24.49%; LVS clean
+     - 1,112,648 cells without the macros
+     - ``signoff_2.rst``
