@@ -89,7 +89,8 @@
     "data": [
       "tests/cases/*.smp",
       "tests/cases/*.pkt",
-      "tests/cases/*.reg"
+      "tests/cases/*.reg",
+      "tests/cases/*.chk"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -4,7 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from mbrx import cases, formats  # noqa: E402
+from mbrx import cases, checks, formats  # noqa: E402
 from mbrx.params import CHANNELS  # noqa: E402
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -35,6 +35,12 @@ Each case NAME has these files:
 - ``NAME.txt``: the trails, their parameters, what the bench must do besides
   playing the samples, and the model's prediction of onsets and floors.
 - ``corr.eval``: the correlator's evaluation records (corr only).
+- ``NAME.chk``: loop-state words that the bench reads with the sample clock
+  stopped (restart only). Each line is one hex word: the stream line after
+  which the clock stops (20 bits), the state word address (8 bits), the
+  16-bit slice (4 bits), the value and the mask of the bits checked (16 bits
+  each). A pause falls 16 lines after the word that completes the evaluation
+  concerned, so the core has that word and not the channel's next sample.
 
 Line 0 of a stream is channel 0. The expected packets do not depend on where
 the stream starts. The model's onsets and floors in ``NAME.txt`` and the records
@@ -93,6 +99,7 @@ def generate(case, folder):
     samples = case.scene.samples()
     prediction = cases.predict(case, samples)
     cases.check_expected(case)
+    cases.check_probes(case, prediction)
     base = os.path.join(folder, case.name)
     formats.write_smp(base + ".smp", samples)
     formats.write_reg(base + ".reg", case.registers)
@@ -100,6 +107,8 @@ def generate(case, folder):
         formats.write_eval(base + ".eval", cases.comparable_records(prediction))
     else:
         formats.write_pkt(base + ".pkt", case.packets)
+    if case.check_starts:
+        formats.write_chk(base + ".chk", checks.state_checks(prediction, case.check_starts))
     with open(base + ".txt", "w") as handle:
         handle.write(cases.describe(case, prediction))
     return prediction

@@ -2,7 +2,8 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .channel import Scene
+from . import probes as probe_windows
+from .channel import Scene, quantise
 from .correlator import FLOOR_RESET, Settings, correlate_channel, first_word_sample
 from .crc import packet_bits
 from .onset import Arrival, Receiver
@@ -52,6 +53,8 @@ class Case:
     packets: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     floor_points: list = field(default_factory=list)
+    probes: list = field(default_factory=list)
+    check_starts: dict = field(default_factory=dict)
     rng: object = None
 
     def __post_init__(self):
@@ -285,7 +288,86 @@ def restart():
         case.trail(channel, first + 12 * channel, QPSK, packet, seq, offset=channel % 4,
                    snr_db=float(case.rng.uniform(26.0, 34.0)), loss_db=2.0)
         case.expect(channel, seq, packet)
+    case.check_starts = {channel: (0, 0) for channel in range(8)}
+    add_probes(case, list(range(8, CHANNELS - 1)))
+    case.notes.append("Channels 8 to 30 carry one probe window each, in silence from %d words before the window "
+                      "to %d words after it, and noise elsewhere. The bench stops the sample clock half a frame "
+                      "after onset events of the model up to the channel's first header result, and reads "
+                      "the candidate or the new loop state (restart.chk). On a level probe's channel only the "
+                      "events from the whole window on are checked. The testbench stops the sample clock before the "
+                      "case after a channel 31 sample, which the core takes before line 0, so channel 31 carries "
+                      "noise only and is not checked." % (PROBE_QUIET_BEFORE, PROBE_QUIET_AFTER))
     return case
+
+
+# PROBES
+PROBE_FIRST_WORD = 200        # complete word that ends the first probe window
+PROBE_QUIET_BEFORE = 96       # silent words ahead of a window, enough to bring the floor to exactly 0
+PROBE_QUIET_AFTER = 32
+
+
+def probe_plan(channels):
+    """Kind, phase and bin of the probe on each channel, in order."""
+    plan = [("close", 0, 3)] * 8
+    plan += [("level", 2, b) for b in range(4)] * 2
+    plan += [("close", p, (p + 1) % 4) for p in (1, 2, 3, 0)]
+    plan += [("level", p, b) for p, b in ((0, 1), (1, 2), (3, 3))]
+    return list(zip(channels, plan))
+
+
+def add_probes(case, channels):
+    rng = np.random.default_rng(case.seed + 2000)
+    scene = case.scene
+    for n, (channel, (kind, phase, bin_index)) in enumerate(probe_plan(channels)):
+        build = probe_windows.close_probe if kind == "close" else probe_windows.level_probe
+        last_word = PROBE_FIRST_WORD + n
+        start = first_word_sample(channel) + SAMPLES_PER_SYMBOL * (last_word - WINDOW_WORDS + 1)
+        scene.set_noise(channel, start - SAMPLES_PER_SYMBOL * PROBE_QUIET_BEFORE,
+                        start + SAMPLES_PER_SYMBOL * (WINDOW_WORDS + PROBE_QUIET_AFTER), 0.0)
+        while True:
+            probe = build(phase, bin_index, rng, last_word)
+            probe_windows.place(scene.signal, channel, last_word, probe.window)
+            if probe_decides(case, channel, last_word, kind):
+                break
+        case.probes.append((channel, last_word, probe))
+        first_word = last_word - WINDOW_WORDS + 1
+        case.check_starts[channel] = (first_word, first_word if kind == "close" else last_word)
+
+
+def probe_actions(case, channel, last_word):
+    """The model's onset actions on a channel from the first word of the probe window on."""
+    values = case.scene.signal[channel] + case.scene.sigma[channel] * case.scene.unit_noise[channel]
+    samples = np.stack([quantise(values.real), quantise(values.imag)], axis=-1)
+    receiver = Receiver([])
+    correlate_channel(channel, samples, case.settings, receiver)
+    first_word = last_word - WINDOW_WORDS + 1
+    return [(record.word, action) for record, action in receiver.log if record.word >= first_word]
+
+
+def probe_decides(case, channel, last_word, kind):
+    """The whole window takes over as candidate, and its trail opens at the next evaluation.
+
+    A level probe may restart a trail that a part of the window opened, since
+    the design then writes a fresh loop state at the next evaluation. A close
+    probe must leave its own candidate word, whose peak is checked.
+    """
+    actions = probe_actions(case, channel, last_word)
+    taken = ("candidate", "replace") if kind == "close" else ("candidate", "replace", "restart")
+    early = [word for word, action in actions if action in ("open", "restart") and word < last_word]
+    if kind == "close" and early:
+        return False
+    return (any(word == last_word and action in taken for word, action in actions)
+            and (last_word, "open") in actions)
+
+
+def check_probes(case, prediction):
+    """Each probe window must be the channel's candidate when it completes, and open at the next evaluation."""
+    for channel, last_word, probe in case.probes:
+        records, receiver, _ = prediction[channel]
+        record = records[last_word]
+        assert record.flag and record.phase == probe.phase and record.bin == probe.bin, (channel, probe.kind)
+        assert record.peak == probe.peak and record.absum[probe.phase] == probe.level, (channel, probe.kind)
+        assert probe_decides(case, channel, last_word, probe.kind), channel
 
 
 CORR_ZERO_WORDS = 80

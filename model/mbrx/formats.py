@@ -85,3 +85,9 @@ def write_reg(path, registers):
     with open(path, "w") as handle:
         for address, value in registers:
             handle.write("%02x %04x\n" % (address, value))
+
+
+def write_chk(path, checks):
+    with open(path, "w") as handle:
+        for line, address, index, value, mask in checks:
+            handle.write("%05x%02x%x%04x%04x\n" % (line, address, index, value, mask))
