@@ -288,12 +288,13 @@ def restart():
         case.trail(channel, first + 12 * channel, QPSK, packet, seq, offset=channel % 4,
                    snr_db=float(case.rng.uniform(26.0, 34.0)), loss_db=2.0)
         case.expect(channel, seq, packet)
-    case.check_starts = {channel: (0, 0) for channel in range(8)}
+    case.check_starts = {channel: (0, 0, False) for channel in range(8)}
     add_probes(case, list(range(8, CHANNELS - 1)))
     case.notes.append("Channels 8 to 30 carry one probe window each, in silence from %d words before the window "
                       "to %d words after it, and noise elsewhere. The bench stops the sample clock half a frame "
                       "after onset events of the model up to the channel's first header result, and reads "
-                      "the candidate or the new loop state (restart.chk). On a level probe's channel only the "
+                      "the candidate or the new loop state (restart.chk). On channels 0 to 7 every opening and "
+                      "the first candidate are checked. On a level probe's channel only the "
                       "events from the whole window on are checked. The testbench stops the sample clock before the "
                       "case after a channel 31 sample, which the core takes before line 0, so channel 31 carries "
                       "noise only and is not checked." % (PROBE_QUIET_BEFORE, PROBE_QUIET_AFTER))
@@ -331,7 +332,7 @@ def add_probes(case, channels):
                 break
         case.probes.append((channel, last_word, probe))
         first_word = last_word - WINDOW_WORDS + 1
-        case.check_starts[channel] = (first_word, first_word if kind == "close" else last_word)
+        case.check_starts[channel] = (first_word, first_word if kind == "close" else last_word, True)
 
 
 def probe_actions(case, channel, last_word):

@@ -1,5 +1,6 @@
 """Loop-state words that the bench reads with the sample clock stopped, and the values they must hold."""
 
+from .estimator import Candidate, estimates
 from .params import CHANNELS
 
 PAUSE_LINES = CHANNELS // 2     # a pause falls half a frame after the word that it follows
@@ -23,7 +24,11 @@ HISTORY2 = (175, 16)
 HISTORY1 = (159, 16)
 HISTORY0 = (143, 16)
 SYMBOL_AND_SUMS = (87, 56)      # previous symbol, decision, signal and error sums
+AMPLITUDE = (75, 12)
+FREQUENCY = (59, 16)
+PHASE_ESTIMATE = (43, 16)
 TIMING_RATE = (31, 12)
+TIMING = (19, 12)
 COUNTS = (2, 17)                # low-amplitude and lock counts, position, modulation
 MODE_HEADER = 1
 
@@ -53,49 +58,64 @@ def sample_word(sample):
     return ((i_value & 0xFF) << 8) | (q_value & 0xFF)
 
 
-def candidate_word(record, fresh):
+def stored_candidate(record, action, previous):
     """The idle word that an evaluation leaves when it becomes the channel's candidate.
 
     The phase before phase 0 is the previous evaluation's phase 3, which the
-    design keeps only when the candidate replaces one won on phase 3. A fresh
-    candidate on phase 0 holds that it has none, and otherwise the field is
-    not checked.
+    design holds only when the candidate replaces one won on phase 3. In any
+    other case a candidate on phase 0 has no valid left neighbour.
     """
-    word = Word()
     b = record.bin
     next_re, next_im = record.bin_re[(b + 1) % 4], record.bin_im[(b + 1) % 4]
     previous_re, previous_im = record.bin_re[(b - 1) % 4], record.bin_im[(b - 1) % 4]
-    word.put(CROSS_RE, next_re - next_im + previous_re + previous_im)
-    word.put(CROSS_IM, next_re + next_im + previous_im - previous_re)
-    word.put(BASE_RE, record.bin_re[b])
-    word.put(BASE_IM, record.bin_im[b])
     if record.phase > 0:
-        word.put(LEFT, record.mag[record.phase - 1])
-        word.put(LEFT_VALID, 1)
-    elif fresh:
-        word.put(LEFT_VALID, 0)
-    word.put(CENTRE, record.peak)
-    word.put(RIGHT, record.mag[(record.phase + 1) % 4])
-    word.put(BIN, b)
-    word.put(PHASE, record.phase)
+        left, left_valid = record.mag[record.phase - 1], True
+    elif action == "replace" and previous.phase == 3:
+        left, left_valid = previous.peak, True
+    else:
+        left, left_valid = None, False
+    return Candidate(cross_re=next_re - next_im + previous_re + previous_im,
+                     cross_im=next_re + next_im + previous_im - previous_re,
+                     base_re=record.bin_re[b], base_im=record.bin_im[b], left=left, left_valid=left_valid,
+                     centre=record.peak, right=record.mag[(record.phase + 1) % 4], bin=b, phase=record.phase)
+
+
+def candidate_word(candidate):
+    word = Word()
+    word.put(CROSS_RE, candidate.cross_re)
+    word.put(CROSS_IM, candidate.cross_im)
+    word.put(BASE_RE, candidate.base_re)
+    word.put(BASE_IM, candidate.base_im)
+    if candidate.left_valid:
+        word.put(LEFT, candidate.left)
+    word.put(LEFT_VALID, int(candidate.left_valid))
+    word.put(CENTRE, candidate.centre)
+    word.put(RIGHT, candidate.right)
+    word.put(BIN, candidate.bin)
+    word.put(PHASE, candidate.phase)
     word.put(MODE, 0)
     return word
 
 
-def opening_word(record):
-    """The initial loop state of a trail, from the evaluation that opens it.
+def opening_word(record, candidate):
+    """The initial loop state of a trail, from its candidate and the evaluation that opens it.
 
-    The history is the newest word's last three samples, and every field that
-    the demodulator accumulates starts at zero. The estimates themselves are
-    not checked.
+    The history is the newest word's last three samples, the estimates follow
+    from the candidate, and every field that the demodulator accumulates
+    starts at zero.
     """
+    values = estimates(candidate, record.mag[0])
     word = Word()
     word.put((191, 1), 0)
     word.put(HISTORY2, sample_word(record.newest[3]))
     word.put(HISTORY1, sample_word(record.newest[2]))
     word.put(HISTORY0, sample_word(record.newest[1]))
     word.put(SYMBOL_AND_SUMS, 0)
+    word.put(AMPLITUDE, values.amplitude)
+    word.put(FREQUENCY, values.frequency)
+    word.put(PHASE_ESTIMATE, values.phase)
     word.put(TIMING_RATE, 0)
+    word.put(TIMING, values.timing)
     word.put(COUNTS, 0)
     word.put(MODE, MODE_HEADER)
     return word
@@ -106,12 +126,16 @@ def exact_events(records, receiver, first_word=0):
 
     The channel must be idle at first_word, with the floor at exactly 0 or
     from reset. Until its next header result the model's onset rules follow
-    the design exactly, and each event is given with the evaluation at which
-    the design acts on it.
+    the design exactly. Each event is given with the evaluation at which the
+    design acts on it and the candidate word concerned.
     """
     events = []
     idle = True
+    stored = None
     for record, action in receiver.log:
+        if action in ("candidate", "replace", "restart"):
+            candidate = stored_candidate(record, action, stored)
+            stored = record
         if record.word < first_word:
             idle = action in ("header failed", "trail ended")
             continue
@@ -119,9 +143,9 @@ def exact_events(records, receiver, first_word=0):
         if action in ("header passed", "header failed", "trail ended"):
             break
         if action == "open":
-            events.append(("open", records[record.word + 1]))
+            events.append(("open", records[record.word + 1], candidate))
         else:
-            events.append((action, record))
+            events.append((action, record, candidate))
     return events
 
 
@@ -129,20 +153,23 @@ def state_checks(prediction, starts):
     """Checks as (pause line, state word address, slice index, value, mask), in stream order.
 
     starts maps each checked channel to the word from which the model follows
-    it exactly and the word from which its events are checked. A restart's
-    candidate is not checked, because the trail's own loop state holds the
-    word until the new trail opens.
+    it exactly, the word from which its events are checked, and whether every
+    candidate is checked or only the first. A restart's candidate is not
+    checked, because the trail's own loop state may still be written back
+    over it.
     """
     checks = []
-    for channel, (first_word, check_word) in starts.items():
+    for channel, (first_word, check_word, every_candidate) in starts.items():
         records, receiver, _ = prediction[channel]
-        for action, record in exact_events(records, receiver, first_word):
+        candidates = 0
+        for action, record, candidate in exact_events(records, receiver, first_word):
             if action == "open":
-                word = opening_word(record)
-            elif action == "restart" or record.word < check_word:
+                word = opening_word(record, candidate)
+            elif action == "restart" or record.word < check_word or (candidates and not every_candidate):
                 continue
             else:
-                word = candidate_word(record, fresh=action == "candidate")
+                word = candidate_word(candidate)
+                candidates += 1
             if record.word < check_word:
                 continue
             line = record.line + PAUSE_LINES
