@@ -273,10 +273,14 @@ is fixed at its cause, and the run records give the figures before and after.
        none of them.
      - major
      - The bench plants stuck cells in its own macro model and checks every BIST failure bit,
-       and writes a register in test mode over the host clock mux. 22 of 30 are caught against
-       26. The correlator's near-threshold bits, the demodulator's arithmetic and the BIST clock
-       polarity still survive and stay on the pending list.
-     - sign-off mutants check (open)
+       and writes a register in test mode over the host clock mux. The macro model drives an
+       invalid word on A_DOUT between the fast and slow corners' clock-to-output times, so a
+       macro clocked on the wrong edge fails its march. The restart run stops the sample clock
+       after onset events and reads candidate words and new loop states, which the model gives
+       bit for bit, the estimator's arithmetic included, with probe windows one LSB from a
+       flag decision or a size compare. The demodulator's arithmetic still has no bit-exact
+       reference.
+     - sign-off mutants check; restart and tap runs
    * - C5
      - The core had no decoupling.
      - major

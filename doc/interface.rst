@@ -297,6 +297,11 @@ DROPPED is exact while fewer than 16 samples are dropped between two taken
 ones, which holds up to about 17 times the nominal sample rate. When it
 runs slower, slots idle and nothing is lost.
 
+A sample enters the FIFO at the ``smp_clk`` edge after the one that takes
+it. When the sample clock stops, the last sample taken waits for the next
+edge, and it is processed then even if the init pass has ended in between.
+Samples that entered the FIFO before READY rose are discarded.
+
 Host port
 =========
 

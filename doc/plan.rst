@@ -352,6 +352,29 @@ of both halves, and the estimator sets:
 - the amplitude to a quarter of the peak,
 - the interpolator history to phases 1 to 3 of the confirming word.
 
+The arithmetic is exact, so that the bench can hold a new trail's loop state
+to the model bit for bit:
+
+- The half vectors are formed in 17 bits. A vector with a negative ``x`` is
+  first turned by half a cycle, both components negated in ones' complement.
+  Five vectoring micro-rotations then follow, with arctangents of 8192, 4836,
+  2555, 1297 and 651 in 2^-16 cycle and each step's shift applied to the
+  component before it is updated.
+- ``delta`` is the 16-bit difference of the second angle and the first, and
+  the mean is the first angle plus ``delta`` shifted right by one. The
+  residual terms of the phase are ``delta + delta/16 + delta/32``, each
+  shifted arithmetically.
+- The fraction in 1/64 sample is ``32 (R - L) / (2C - L - R)`` for the
+  magnitudes of the phases before (L), at (C) and after (R) the winner. A long
+  division of ``|R - L|`` by ``2C - L - R`` gives six quotient bits, which are
+  rounded once to five. It is 0 without a valid left neighbour or with
+  ``R = L``, and +-32 when the denominator is not positive or ``|R - L|``
+  reaches it. After a candidate on phase 3, R is the
+  confirming evaluation's phase 0.
+- The bin term of the phase is 0, 60416 and 55296 (2^-16 cycle) for bins 0,
+  1 and 2, and 5120 for bin 3, plus the fraction shifted left by 3, 3 and 4
+  bits (negated for bin 3).
+
 The estimator accepts a new evaluation every 12 cycles, the shortest gap
 between evaluations. The initial state must be written within 80 cycles of
 the confirming ``eval_valid``. The flag comes at most 27 cycles after the
@@ -441,6 +464,11 @@ emits no ``end_valid``.
 
 The SNR of a trail is ``20 log10(signal sum / error sum) - 5 dB`` in 0.25 dB
 units, from the sums before the last symbol, and is 0 after a failed header.
+It is formed exactly as ``24 log2(S / E) - 20``, held to 0 to 255 and 0 for
+``S = 0``. Each log2 is in 1/16: 16 times the position of the highest set bit
+(0 for inputs 0 and 1) plus a table of the next four bits, which gives 0, 1,
+3, 4, 5 and so on up to 15 for the values 0 to 14, and 15 for 15. The
+difference of the two logarithms, d, is scaled as ``d + (d >> 1)``.
 The recommended next rate is BPSK below RATE_SNR1, QPSK from RATE_SNR1 and
 8PSK from RATE_SNR2. A soft value is the component divided by 8 and
 saturated to +15 and -16. For 8PSK the symbol is turned by 22.5 degrees, and
