@@ -41,6 +41,10 @@ Each case NAME has these files:
   16-bit slice (4 bits), the value and the mask of the bits checked (16 bits
   each). A pause falls 16 lines after the word that completes the evaluation
   concerned, so the core has that word and not the channel's next sample.
+  Slice 15 marks a step of an end watch, one pause after each of a channel's
+  samples around its trail's last symbol: once the trail has ended, its
+  per-packet SNR must follow from the sums read at the step before, and a
+  value of 1 marks the step by which it must have ended.
 
 Line 0 of a stream is channel 0. The expected packets do not depend on where
 the stream starts. The model's onsets and floors in ``NAME.txt`` and the records
@@ -108,7 +112,8 @@ def generate(case, folder):
     else:
         formats.write_pkt(base + ".pkt", case.packets)
     if case.check_starts:
-        formats.write_chk(base + ".chk", checks.state_checks(prediction, case.check_starts))
+        formats.write_chk(base + ".chk", sorted(checks.state_checks(prediction, case.check_starts)
+                                                + checks.end_watches(case.end_watches, case.length)))
     with open(base + ".txt", "w") as handle:
         handle.write(cases.describe(case, prediction))
     return prediction

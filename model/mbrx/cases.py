@@ -55,6 +55,7 @@ class Case:
     floor_points: list = field(default_factory=list)
     probes: list = field(default_factory=list)
     check_starts: dict = field(default_factory=dict)
+    end_watches: list = field(default_factory=list)
     rng: object = None
 
     def __post_init__(self):
@@ -289,6 +290,7 @@ def restart():
                    snr_db=float(case.rng.uniform(26.0, 34.0)), loss_db=2.0)
         case.expect(channel, seq, packet)
     case.check_starts = {channel: (0, 0, False) for channel in range(8)}
+    case.end_watches = [(trail.channel, arrival.last) for trail, arrival in zip(case.trails, arrivals_of(case.trails))]
     add_probes(case, list(range(8, CHANNELS - 1)))
     case.notes.append("Channels 8 to 30 carry one probe window each, in silence from %d words before the window "
                       "to %d words after it, and noise elsewhere. The bench stops the sample clock half a frame "

@@ -149,6 +149,31 @@ def exact_events(records, receiver, first_word=0):
     return events
 
 
+END_WATCH = 0xF                 # slice index that marks a step of an end watch
+END_BEFORE = 6                  # channel samples watched before the last symbol's peak
+END_AFTER = 10                  # and after it
+
+
+def end_watches(arrivals, length):
+    """Pause points around the last symbol of each trail given as (channel, last symbol's sample).
+
+    At each point the bench reads whether the trail is still open and its
+    signal and error sums. Once the trail has ended, the per-packet SNR must
+    follow from the sums read at the point before. The last point of a window
+    carries the value 1: the trail must have ended by then. A window that
+    would run past the case's last sample is left out.
+    """
+    checks = []
+    for channel, last in arrivals:
+        first = int(last) - END_BEFORE
+        if first + END_BEFORE + END_AFTER + 1 >= length:
+            continue
+        for sample in range(first, first + END_BEFORE + END_AFTER + 1):
+            final = int(sample == first + END_BEFORE + END_AFTER)
+            checks.append((CHANNELS * sample + channel + PAUSE_LINES, channel, END_WATCH, final, 0))
+    return checks
+
+
 def state_checks(prediction, starts):
     """Checks as (pause line, state word address, slice index, value, mask), in stream order.
 
