@@ -117,3 +117,12 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 995,178 cells without the macros
      - ``signoff_3.rst``
+   * - signoff 4 (whole run with the release bars, commit 6b38e8f, layout 5)
+     - sign-off, every check
+     - +0.209 (extracted)
+     - 0.00
+     - +0.130 (every mode, fast)
+     - none
+     - DRC clean, every density window met; LVS clean
+     - 995,178 cells without the macros
+     - ``signoff_4.rst``
