@@ -280,7 +280,7 @@ is fixed at its cause, and the run records give the figures before and after.
        bit for bit, the estimator's arithmetic included, with probe windows one LSB from a
        flag decision or a size compare. The demodulator's arithmetic still has no bit-exact
        reference.
-     - sign-off mutants check; restart and tap runs
+     - sign-off mutants check, 27 of 30 and 18 of 20 (run signoff 5); restart and tap runs
    * - C5
      - The core had no decoupling.
      - major

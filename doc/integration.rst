@@ -116,6 +116,13 @@ by the pads, almost all of it the switching of the 10 pF board loads at
 3.3 V. The IR-drop and current-density limits of the specification apply at
 1.25 times the workload, so we give the current at that level too.
 
+Release 1.1 has the same layout, and its run (signoff_5) reads 79.5 mW, a
+drop of 0.46% on VDD and 52.0% of the DC limit in the worst segment. Its
+testbench drives an invalid word on the SRAM outputs inside the datasheet's
+undefined window, which adds transitions that the macros do not make, so we
+keep the figures of signoff_3 below and take the later ones as an upper
+bound.
+
 .. list-table::
    :header-rows: 1
 

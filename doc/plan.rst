@@ -1166,7 +1166,7 @@ Results
    * - Standard cells
      - about 32,000 (an estimate, corrected in "Size and LANES")
      - 51,941
-     - synthesis, slow corner (run record signoff 3)
+     - synthesis, slow corner (run record signoff 5)
    * - Die
      - core or pads
      - 2567 um, set by the core
@@ -1192,17 +1192,19 @@ Results
      - 0 ns or more in every mode and corner
      - setup +0.209 ns, hold +0.130 ns
      - sign-off slack check on the final layout, extracted, slow, typical
-       and fast corners (run record signoff 3)
+       and fast corners (run record signoff 5)
    * - Throughput
      - 29,970 ksps, no drop
      - 30,001 ksps, 0 dropped
      - testbench workload run
 
 The slack includes paths at the SRAM pins, whose timing is an estimate from
-the macros' abstract views. On the final layout the workload draws 77.5 mW,
-the static drop is 0.45% of the supply against the 1.6% budget, and the worst
-supply segment carries 50.0% of its DC limit at 1.25 times the workload (run
-record signoff 3). The SRAM share of power rests on the macros' abstract
+the macros' abstract views. On the final layout the workload draws 79.5 mW,
+the static drop is 0.46% of the supply against the 1.6% budget, and the worst
+supply segment carries 52.0% of its DC limit at 1.25 times the workload (run
+record signoff 5). These figures include transitions that the bench's macro
+model adds in the read data's invalid window, so they are high by a part of
+the 2 mW that they rose from release 1.0. The SRAM share of power rests on the macros' abstract
 views and is an estimate. DRC and LVS pass, every density window included.
 
 The demodulator was measured in its own unit testbench with its own trail

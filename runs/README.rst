@@ -126,3 +126,12 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 995,178 cells without the macros
      - ``signoff_4.rst``
+   * - signoff 5 (release 1.1, whole run with the release bars, commit f276a1b, layout 5)
+     - sign-off, every check: SIGNOFF PASS
+     - +0.209 (extracted)
+     - 0.00
+     - +0.130 (every mode, fast)
+     - none
+     - DRC clean, every density window met; LVS clean
+     - 995,178 cells without the macros
+     - ``signoff_5.rst``
