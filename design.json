@@ -7,6 +7,7 @@
     "rtl/asmara_mbrx.sv",
     "rtl/boundary_scan.sv",
     "rtl/clock_buffer.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clocks.sv",
     "rtl/combiner.sv",

@@ -7,6 +7,7 @@ module asmara_core
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,          // clock gates' test enable
 
   input  logic        smp_clk,
   input  logic        smp_sync,
@@ -65,6 +66,7 @@ module asmara_core
   mbist u_mbist (
     .clk(clk),
     .rst_n(rst_bist_n),
+    .test_enable(scan_en),
     .bist_select(bist_select),
     .bist_start(bist_start),
     .mbist_fail(mbist_fail),
@@ -97,6 +99,7 @@ module asmara_core
     .smp_q(smp_q),
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .sample_valid(sample_valid),
     .sample_channel(sample_channel),
     .sample_i(sample_i),
@@ -108,6 +111,7 @@ module asmara_core
   slot_timer u_slot (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .sample_valid(sample_valid),
     .sample_channel(sample_channel),
     .sample_i(sample_i),
@@ -149,6 +153,7 @@ module asmara_core
   onset_detector #(.LANES(LANES)) u_onset (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .slot_valid(slot_valid),
     .slot_cycle(slot_cycle),
     .slot_channel(slot_channel),
@@ -231,6 +236,7 @@ module asmara_core
   estimator u_estimator (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .eval_valid(eval_valid),
     .eval_channel(eval_channel),
     .eval_flag(eval_flag),
@@ -262,6 +268,7 @@ module asmara_core
   state_mem u_state_mem (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .slot_valid(slot_valid),
     .slot_cycle(slot_cycle),
     .slot_channel(slot_channel),
@@ -293,6 +300,7 @@ module asmara_core
   demod u_demod (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .slot_valid(slot_valid),
     .slot_cycle(slot_cycle),
     .slot_channel(slot_channel),
@@ -334,6 +342,7 @@ module asmara_core
   combiner u_combiner (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .soft_valid(soft_valid),
     .soft_channel(soft_channel),
     .soft_position(soft_position),
@@ -377,6 +386,7 @@ module asmara_core
   host_port u_host (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .clk_host(clk_host),
     .rst_host_n(rst_host_n),
     .host_rx_data(host_rx_data),
@@ -403,6 +413,7 @@ module asmara_core
   regs u_regs (
     .clk(clk),
     .rst_n(rst_core_n),
+    .test_enable(scan_en),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),

@@ -230,7 +230,7 @@ module asmara_mbrx (
   (* keep *) sg13g2_buf_1 u_scan_out_6 (.A(scan_tie[6]), .X(scan_out[6]));
   (* keep *) sg13g2_buf_1 u_scan_out_7 (.A(scan_tie[7]), .X(scan_out[7]));
 
-  // scan_en reaches the flops only after the scan swap, through this buffer's output
+  // scan_en reaches the clock gates here, and the flops after the scan swap, through this buffer's output
   (* keep *) sg13g2_buf_1 u_scan_en_buf (.A(scan_en_in), .X(scan_en_core));
 
   // OUTPUT PAD MUXES
@@ -302,6 +302,7 @@ module asmara_mbrx (
     .clk(clk_in),
     .rst_n(rst_n_in),
     .test_mode(test_mode_in),
+    .scan_en(scan_en_core),
     .smp_clk(smp_clk_in),
     .smp_sync(smp_sync_in),
     .smp_i(smp_i_in),

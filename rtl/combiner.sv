@@ -4,6 +4,7 @@ module combiner
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   input  logic                   soft_valid,
   input  logic [4:0]             soft_channel,
@@ -175,29 +176,64 @@ module combiner
   logic [2:0]                       queue_read;
   logic                             queue_empty;
   logic                             queue_full;
+  logic                             queue_push;
+  logic                             queue_load;
   logic                             queue_pop;
 
   assign queue_empty = (queue_write == queue_read);
   assign queue_full = (queue_write == {~queue_read[2], queue_read[1:0]});
+  assign queue_push = soft_push && !queue_full;
+
+  // The entry gates leave out the channel's mode, which arrives late through the channel
+  // select, so soft_push still qualifies the load.
+  assign queue_load = soft_valid_q && !soft_position_q[8] && (soft_count_q != 2'd0) && !queue_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_channel <= '0;
-      queue_position <= '0;
-      queue_count <= '0;
-      queue_value <= '0;
       queue_write <= 3'd0;
       queue_read <= 3'd0;
     end else begin
-      if (soft_push && !queue_full) begin
-        queue_channel[queue_write[1:0]] <= soft_channel_q;
-        queue_position[queue_write[1:0]] <= soft_position_q[7:0];
-        queue_count[queue_write[1:0]] <= soft_kept;
-        queue_value[queue_write[1:0]] <= soft_value_q;
+      if (queue_push) begin
         queue_write <= queue_write + 3'd1;
       end
       if (queue_pop) begin
         queue_read <= queue_read + 3'd1;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic            clk_entry;
+    logic [4:0]      entry_channel;
+    logic [7:0]      entry_position;
+    logic [1:0]      entry_count;
+    logic [2:0][4:0] entry_value;
+
+    assign queue_channel[e] = entry_channel;
+    assign queue_position[e] = entry_position;
+    assign queue_count[e] = entry_count;
+    assign queue_value[e] = entry_value;
+
+    // Gates in front of reset flops also open while reset is low, because a reset held from
+    // time zero has no falling edge and simulation then applies it only at a clock edge.
+    clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(!rst_n || queue_load && (queue_write[1:0] == 2'(e))),
+      .test_enable(test_enable),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_channel <= 5'd0;
+        entry_position <= 8'd0;
+        entry_count <= 2'd0;
+        entry_value <= '0;
+      end else if (soft_push) begin
+        entry_channel <= soft_channel_q;
+        entry_position <= soft_position_q[7:0];
+        entry_count <= soft_kept;
+        entry_value <= soft_value_q;
       end
     end
   end
@@ -400,6 +436,7 @@ module combiner
   combiner_check u_check (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .check_request(check_request),
     .rmw_idle(rmw_idle),
     .channel(check_channel),
@@ -428,6 +465,7 @@ module combiner
   combiner_readout u_readout (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(check_pass),
     .push_channel(check_channel),
     .channel(readout_channel),
@@ -448,7 +486,9 @@ module combiner
   );
 
   // CLEAR AFTER SENDING
+  logic       clk_clear_channel;
   logic       clear_busy;
+  logic       clear_start;
   logic [4:0] clear_channel;
   logic [4:0] clear_word;
   logic [4:0] clear_pick;
@@ -460,22 +500,36 @@ module combiner
     .channel(clear_pick)
   );
 
+  assign clear_start = !clear_busy && (|clear_request);
   assign clear_done = clear_grant && (clear_word == 5'd31);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_busy <= 1'b0;
-      clear_channel <= 5'd0;
       clear_word <= 5'd0;
     end else if (!clear_busy) begin
       clear_word <= 5'd0;
       if (|clear_request) begin
         clear_busy <= 1'b1;
-        clear_channel <= clear_pick;
       end
     end else if (clear_grant) begin
       clear_word <= clear_word + 5'd1;
       clear_busy <= !clear_done;
+    end
+  end
+
+  clock_gate u_gate_clear_channel (
+    .clk(clk),
+    .enable(!rst_n || clear_start),
+    .test_enable(test_enable),
+    .gated_clk(clk_clear_channel)
+  );
+
+  always_ff @(posedge clk_clear_channel or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_channel <= 5'd0;
+    end else begin
+      clear_channel <= clear_pick;
     end
   end
 
@@ -484,6 +538,7 @@ module combiner
   // writes also need the result register to be zero, so they wait for a cycle with
   // no update result.
   logic [1:0]      rmw_read;
+  logic            clk_init;
   logic [8:0]      init_address;
   logic [1:0]      ram_men;
   logic [1:0]      ram_wen;
@@ -511,20 +566,30 @@ module combiner
                        && !(readout_grant && readout_channel[4] == clear_channel[4])
                        && !(check_grant && check_channel[4] == clear_channel[4]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_init (
+    .clk(clk),
+    .enable(!rst_n || !init_done),
+    .test_enable(test_enable),
+    .gated_clk(clk_init)
+  );
+
+  always_ff @(posedge clk_init or negedge rst_n) begin
     if (!rst_n) begin
       init_address <= 9'd0;
       init_done <= 1'b0;
+    end else begin
+      init_address <= init_address + 9'd1;
+      init_done <= (init_address == 9'd511);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ram_men <= 2'b00;
       ram_wen <= 2'b00;
       ram_ren <= 2'b00;
       ram_address <= '0;
     end else begin
-      if (!init_done) begin
-        init_address <= init_address + 9'd1;
-        init_done <= (init_address == 9'd511);
-      end
-
       for (int m = 0; m < 2; m++) begin
         ram_men[m] <= 1'b1;
         ram_wen[m] <= 1'b0;
@@ -578,23 +643,17 @@ module combiner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode <= '0;
-      seq <= '0;
-      seq_known <= '0;
       fresh <= '0;
       touched <= '0;
-      first_word <= '0;
       last_word <= '0;
       check_request <= '0;
       clear_request <= '0;
-      snr <= '0;
-      rate <= '0;
       pending <= '0;
     end else begin
       if (issue && op_fresh) begin
         touched[head_channel] <= 1'b1;
-        if (!op_touched) begin
-          first_word[head_channel] <= op_word;
-        end
+        // Kept on the free clock, because op_zero follows the word adder
+        // and would come too late for a gate
         if (op_zero) begin
           last_word[head_channel] <= op_word;
         end
@@ -610,8 +669,6 @@ module combiner
       if (hdr_valid_q) begin
         mode[hdr_channel_q] <= hdr_mode;
         if (hdr_new_seq) begin
-          seq[hdr_channel_q] <= hdr_seq_q;
-          seq_known[hdr_channel_q] <= 1'b1;
           fresh[hdr_channel_q] <= 1'b1;
           touched[hdr_channel_q] <= 1'b0;
         end
@@ -622,8 +679,6 @@ module combiner
       end
       if (end_check) begin
         check_request[end_channel_q] <= 1'b1;
-        snr[end_channel_q] <= end_snr_q;
-        rate[end_channel_q] <= end_rate_q;
       end
 
       if (clear_done) begin
@@ -633,11 +688,80 @@ module combiner
         pending[check_channel] <= 1'b1;
       end
 
-      if (!clear_busy && (|clear_request)) begin
+      if (clear_start) begin
         clear_request[clear_pick] <= 1'b0;
       end
       if (readout_done) begin
         clear_request[readout_channel] <= 1'b1;
+      end
+    end
+  end
+
+  // CHANNEL BANKS
+  // The sequence gate opens on any header of the channel, and the sequence compare, which
+  // settles late, decides the load inside.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic       clk_sequence;
+    logic       clk_first;
+    logic       clk_trail_end;
+    logic [3:0] entry_seq;
+    logic       entry_seq_known;
+    logic [4:0] entry_first;
+    logic [7:0] entry_snr;
+    logic [1:0] entry_rate;
+
+    assign seq[c] = entry_seq;
+    assign seq_known[c] = entry_seq_known;
+    assign first_word[c] = entry_first;
+    assign snr[c] = entry_snr;
+    assign rate[c] = entry_rate;
+
+    clock_gate u_gate_sequence (
+      .clk(clk),
+      .enable(!rst_n || hdr_valid_q && (hdr_channel_q == 5'(c))),
+      .test_enable(test_enable),
+      .gated_clk(clk_sequence)
+    );
+
+    always_ff @(posedge clk_sequence or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_seq <= 4'd0;
+        entry_seq_known <= 1'b0;
+      end else if (hdr_new_seq) begin
+        entry_seq <= hdr_seq_q;
+        entry_seq_known <= 1'b1;
+      end
+    end
+
+    clock_gate u_gate_first (
+      .clk(clk),
+      .enable(!rst_n || issue && fresh[c] && !touched[c] && (head_channel == 5'(c))),
+      .test_enable(test_enable),
+      .gated_clk(clk_first)
+    );
+
+    always_ff @(posedge clk_first or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_first <= 5'd0;
+      end else begin
+        entry_first <= op_word;
+      end
+    end
+
+    clock_gate u_gate_trail_end (
+      .clk(clk),
+      .enable(!rst_n || end_valid_q && (end_channel_q == 5'(c)) && (mode[c] == MODE_COMBINE)),
+      .test_enable(test_enable),
+      .gated_clk(clk_trail_end)
+    );
+
+    always_ff @(posedge clk_trail_end or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_snr <= 8'd0;
+        entry_rate <= 2'd0;
+      end else begin
+        entry_snr <= end_snr_q;
+        entry_rate <= end_rate_q;
       end
     end
   end

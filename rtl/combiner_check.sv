@@ -4,6 +4,7 @@ module combiner_check
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_enable,
   input  logic [CHANNELS-1:0] check_request,
   input  logic                rmw_idle,
   output logic [4:0]          channel,
@@ -31,6 +32,9 @@ module combiner_check
   } state_t;
 
   state_t      state;
+  logic        clk_channel;
+  logic        clk_range;
+  logic        clk_crc;
   logic [4:0]  pick;
   logic [4:0]  word;
   logic        stale;
@@ -81,36 +85,19 @@ module combiner_check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      channel <= 5'd0;
       word <= 5'd0;
       returning <= 3'd0;
-      complete <= 1'b0;
-      crc <= 16'hFFFF;
-      range_touched <= 1'b0;
-      range_first <= 5'd0;
-      range_last <= 5'd0;
     end else begin
       returning <= {returning[1:0], (state == READ) && op_grant};
-
-      if (returning[2]) begin
-        complete <= complete && (&received);
-        crc <= crc_next;
-      end
 
       case (state)
         IDLE: begin
           if ((|check_request) && rmw_idle) begin
-            channel <= pick;
             state <= PREPARE;
           end
         end
         PREPARE: begin
           word <= 5'd0;
-          complete <= 1'b1;
-          crc <= 16'hFFFF;
-          range_touched <= channel_touched;
-          range_first <= channel_first;
-          range_last <= channel_last;
           state <= channel_fresh ? CLEAN : READ;
         end
         CLEAN: begin
@@ -138,6 +125,64 @@ module combiner_check
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // CHANNEL AND RANGE
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_channel (
+    .clk(clk),
+    .enable(!rst_n || (state == IDLE) && (|check_request) && rmw_idle),
+    .test_enable(test_enable),
+    .gated_clk(clk_channel)
+  );
+
+  always_ff @(posedge clk_channel or negedge rst_n) begin
+    if (!rst_n) begin
+      channel <= 5'd0;
+    end else begin
+      channel <= pick;
+    end
+  end
+
+  clock_gate u_gate_range (
+    .clk(clk),
+    .enable(!rst_n || state == PREPARE),
+    .test_enable(test_enable),
+    .gated_clk(clk_range)
+  );
+
+  always_ff @(posedge clk_range or negedge rst_n) begin
+    if (!rst_n) begin
+      range_touched <= 1'b0;
+      range_first <= 5'd0;
+      range_last <= 5'd0;
+    end else begin
+      range_touched <= channel_touched;
+      range_first <= channel_first;
+      range_last <= channel_last;
+    end
+  end
+
+  // CRC AND COMPLETENESS
+  clock_gate u_gate_crc (
+    .clk(clk),
+    .enable(!rst_n || (returning[2] || (state == PREPARE))),
+    .test_enable(test_enable),
+    .gated_clk(clk_crc)
+  );
+
+  always_ff @(posedge clk_crc or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+      crc <= 16'hFFFF;
+    end else if (state == PREPARE) begin
+      complete <= 1'b1;
+      crc <= 16'hFFFF;
+    end else begin
+      complete <= complete && (&received);
+      crc <= crc_next;
     end
   end
 

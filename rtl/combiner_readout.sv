@@ -4,6 +4,7 @@ module combiner_readout
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        push,
   input  logic [4:0]  push_channel,
   output logic [4:0]  channel,           // channel of the frame being sent
@@ -34,6 +35,8 @@ module combiner_readout
   } state_t;
 
   state_t                   state;
+  logic                     clk_queue_write;
+  logic                     clk_queue_read;
   logic [CHANNELS-1:0][4:0] queue;
   logic [5:0]               queue_write;
   logic [5:0]               queue_read;
@@ -55,13 +58,58 @@ module combiner_readout
   // PACKET QUEUE
   assign queue_empty = (queue_write == queue_read);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_queue_write (
+    .clk(clk),
+    .enable(!rst_n || push),
+    .test_enable(test_enable),
+    .gated_clk(clk_queue_write)
+  );
+
+  always_ff @(posedge clk_queue_write or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
       queue_write <= 6'd0;
-    end else if (push) begin
-      queue[queue_write[4:0]] <= push_channel;
+    end else begin
       queue_write <= queue_write + 6'd1;
+    end
+  end
+
+  // the frame leaves the queue once the host has sent it
+  clock_gate u_gate_queue_read (
+    .clk(clk),
+    .enable(!rst_n || done),
+    .test_enable(test_enable),
+    .gated_clk(clk_queue_read)
+  );
+
+  always_ff @(posedge clk_queue_read or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_read <= 6'd0;
+    end else begin
+      queue_read <= queue_read + 6'd1;
+    end
+  end
+
+  for (genvar e = 0; e < CHANNELS; e++) begin : g_queue
+    logic       clk_entry;
+    logic [4:0] entry;
+
+    assign queue[e] = entry;
+
+    clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(!rst_n || push && (queue_write[4:0] == 5'(e))),
+      .test_enable(test_enable),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 5'd0;
+      end else begin
+        entry <= push_channel;
+      end
     end
   end
 
@@ -102,11 +150,9 @@ module combiner_readout
     if (!rst_n) begin
       state <= IDLE;
       channel <= 5'd0;
-      queue_read <= 6'd0;
       byte_index <= 6'd0;
       read_word <= 6'd0;
       returning <= 3'd0;
-      buffer <= '0;
       buffer_head <= 1'b0;
       buffer_count <= 2'd0;
     end else begin
@@ -116,9 +162,6 @@ module combiner_readout
         read_word <= read_word + 6'd1;
       end
 
-      if (buffer_push) begin
-        buffer[buffer_head ^ (buffer_count != 2'd0)] <= hard_byte;
-      end
       if (buffer_pop) begin
         buffer_head <= !buffer_head;
       end
@@ -150,7 +193,6 @@ module combiner_readout
           if (!packet_link) begin
             state <= FLUSH;
           end else if (packet_sent) begin
-            queue_read <= queue_read + 6'd1;
             state <= IDLE;
           end
         end
@@ -163,6 +205,29 @@ module combiner_readout
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // BYTE BUFFER
+  for (genvar e = 0; e < 2; e++) begin : g_buffer
+    logic       clk_entry;
+    logic [7:0] entry;
+
+    assign buffer[e] = entry;
+
+    clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(!rst_n || buffer_push && ((buffer_head ^ (buffer_count != 2'd0)) == 1'(e))),
+      .test_enable(test_enable),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 8'd0;
+      end else begin
+        entry <= hard_byte;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module cordic_vector (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               start,
   input  logic signed [16:0] first_x,
   input  logic signed [16:0] first_y,
@@ -30,6 +31,10 @@ module cordic_vector (
   logic signed [16:0] y_next;
   logic [15:0]        angle_next;
   logic               last_step;
+  logic               first_done;
+  logic               clk_held;
+  logic               clk_rotation;
+  logic               clk_first;
 
   always_comb begin
     case (step)
@@ -44,6 +49,7 @@ module cordic_vector (
   assign x_shifted = x >>> step;
   assign y_shifted = y >>> step;
   assign last_step = step == 3'(STEPS - 1);
+  assign first_done = busy && last_step && !second;
   assign ending = busy && second && step >= 3'(STEPS - 3);
   assign second_angle = angle;
 
@@ -78,24 +84,54 @@ module cordic_vector (
     end
   end
 
+  // SECOND VECTOR
+  clock_gate u_gate_held (
+    .clk(clk),
+    .enable(start),
+    .test_enable(test_enable),
+    .gated_clk(clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
+    held_x <= second_x;
+    held_y <= second_y;
+  end
+
+  // ROTATION REGISTERS
+  clock_gate u_gate_rotation (
+    .clk(clk),
+    .enable(start || busy),
+    .test_enable(test_enable),
+    .gated_clk(clk_rotation)
+  );
+
   // A vector in the left half-plane is first turned by half a cycle, negated in ones' complement to save the carry.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_rotation) begin
     if (start) begin
-      held_x <= second_x;
-      held_y <= second_y;
       x <= first_x[16] ? ~first_x : first_x;
       y <= first_x[16] ? ~first_y : first_y;
       angle <= {first_x[16], 15'd0};
-    end else if (busy && last_step && !second) begin
-      first_angle <= angle_next;
+    end else if (first_done) begin
       x <= held_x[16] ? ~held_x : held_x;
       y <= held_x[16] ? ~held_y : held_y;
       angle <= {held_x[16], 15'd0};
-    end else if (busy) begin
+    end else begin
       x <= x_next;
       y <= y_next;
       angle <= angle_next;
     end
+  end
+
+  // FIRST ANGLE
+  clock_gate u_gate_first (
+    .clk(clk),
+    .enable(first_done && !start),
+    .test_enable(test_enable),
+    .gated_clk(clk_first)
+  );
+
+  always_ff @(posedge clk_first) begin
+    first_angle <= angle_next;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module corr_accumulate #(
   parameter int MACROS = 4
 ) (
   input  logic                     clk,
+  input  logic                     test_enable,
   input  logic                     enable,
   input  logic                     first,
   input  logic [3:0][1:0]          lower_code,        // rotation by (-j)^code for each bin
@@ -57,21 +58,29 @@ module corr_accumulate #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enable) begin
-      for (int b = 0; b < 4; b++) begin
-        bin_re[b] <= (first ? 14'd0 : bin_re[b])
-                     + rotated_re(lower_code[b], lower_re, lower_im)
-                     + rotated_re(upper_code[b], upper_re, upper_im)
-                     + 14'(lower_code[b][1]) + 14'(upper_code[b][1]);
-        bin_im[b] <= (first ? 14'd0 : bin_im[b])
-                     + rotated_im(lower_code[b], lower_re, lower_im)
-                     + rotated_im(upper_code[b], upper_re, upper_im)
-                     + 14'(lower_code[b][1] ^ lower_code[b][0])
-                     + 14'(upper_code[b][1] ^ upper_code[b][0]);
-      end
-      level_sum <= level_next;
+  // ACCUMULATORS
+  logic clk_accumulate;
+
+  clock_gate u_gate_accumulate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (clk_accumulate)
+  );
+
+  always_ff @(posedge clk_accumulate) begin
+    for (int b = 0; b < 4; b++) begin
+      bin_re[b] <= (first ? 14'd0 : bin_re[b])
+                   + rotated_re(lower_code[b], lower_re, lower_im)
+                   + rotated_re(upper_code[b], upper_re, upper_im)
+                   + 14'(lower_code[b][1]) + 14'(upper_code[b][1]);
+      bin_im[b] <= (first ? 14'd0 : bin_im[b])
+                   + rotated_im(lower_code[b], lower_re, lower_im)
+                   + rotated_im(upper_code[b], upper_re, upper_im)
+                   + 14'(lower_code[b][1] ^ lower_code[b][0])
+                   + 14'(upper_code[b][1] ^ upper_code[b][0]);
     end
+    level_sum <= level_next;
   end
 
 endmodule

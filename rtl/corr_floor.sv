@@ -4,6 +4,7 @@ module corr_floor
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
 
   input  logic               burst_start,
   input  logic [4:0]         burst_channel,
@@ -42,6 +43,9 @@ module corr_floor
   logic [13:0] threshold_q;
   logic [17:0] scaled;
   logic [13:0] clipped;
+  logic        clk_current_floor;
+  logic        clk_product;
+  logic        clk_threshold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,12 +61,29 @@ module corr_floor
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_gate_current_floor (
+    .clk         (clk),
+    .enable      (burst_start),
+    .test_enable (test_enable),
+    .gated_clk   (clk_current_floor)
+  );
+
+  always_ff @(posedge clk_current_floor) begin
+    current_floor_q <= floor_read;
+  end
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (burst_start || (step_q != 4'd0)),
+    .test_enable (test_enable),
+    .gated_clk   (clk_product)
+  );
+
+  always_ff @(posedge clk_product) begin
     if (burst_start) begin
-      current_floor_q <= floor_read;
       factor_q <= cfg_thr_k;
       product_q <= '0;
-    end else if (step_q != 4'd0) begin
+    end else begin
       factor_q <= factor_q << 1;
       product_q <= (product_q << 1) + (factor_q[7] ? 22'(current_floor_q[19:6]) : 22'd0);
     end
@@ -71,10 +92,15 @@ module corr_floor
   assign scaled = product_q[21:4];
   assign clipped = (scaled > 18'd16383) ? 14'd16383 : scaled[13:0];
 
-  always_ff @(posedge clk) begin
-    if (threshold_load_q) begin
-      threshold_q <= (clipped > cfg_thr_min) ? clipped : cfg_thr_min;
-    end
+  clock_gate u_gate_threshold (
+    .clk         (clk),
+    .enable      (threshold_load_q),
+    .test_enable (test_enable),
+    .gated_clk   (clk_threshold)
+  );
+
+  always_ff @(posedge clk_threshold) begin
+    threshold_q <= (clipped > cfg_thr_min) ? clipped : cfg_thr_min;
   end
 
   assign threshold = threshold_q;
@@ -88,6 +114,9 @@ module corr_floor
   logic [13:0] peak;
   logic [20:0] difference;
   logic [19:0] step;
+  logic [19:0] floor_next;
+  logic        clk_eval_floor;
+  logic        clk_limit;
 
   assign peak_low = (eval_mag[1] > eval_mag[0]) ? eval_mag[1] : eval_mag[0];
   assign peak_high = (eval_mag[3] > eval_mag[2]) ? eval_mag[3] : eval_mag[2];
@@ -101,26 +130,55 @@ module corr_floor
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record) begin
-      eval_floor_q <= current_floor_q;
-    end
-    if (eval_valid) begin
-      limit_q <= (peak < threshold_q) ? peak : threshold_q;
-    end
+  clock_gate u_gate_eval_floor (
+    .clk         (clk),
+    .enable      (record),
+    .test_enable (test_enable),
+    .gated_clk   (clk_eval_floor)
+  );
+
+  always_ff @(posedge clk_eval_floor) begin
+    eval_floor_q <= current_floor_q;
+  end
+
+  clock_gate u_gate_limit (
+    .clk         (clk),
+    .enable      (eval_valid),
+    .test_enable (test_enable),
+    .gated_clk   (clk_limit)
+  );
+
+  always_ff @(posedge clk_limit) begin
+    limit_q <= (peak < threshold_q) ? peak : threshold_q;
   end
 
   assign difference = {1'b0, limit_q, 6'd0} - {1'b0, eval_floor_q};
   assign step = 20'(signed'(difference) >>> cfg_floor_shift);
+  assign floor_next = eval_floor_q + step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        floor_q[c] <= FULL_SCALE;
+  // PER-CHANNEL FLOORS
+  // The gates also open while reset is low, because a reset held from time zero has no falling
+  // edge and simulation then applies it only at a clock edge.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_floor
+    logic        clk_floor;
+    logic [19:0] floor_entry_q;
+
+    clock_gate u_gate_floor (
+      .clk         (clk),
+      .enable      (!rst_n || (update_q && (eval_channel == 5'(c)))),
+      .test_enable (test_enable),
+      .gated_clk   (clk_floor)
+    );
+
+    always_ff @(posedge clk_floor or negedge rst_n) begin
+      if (!rst_n) begin
+        floor_entry_q <= FULL_SCALE;
+      end else begin
+        floor_entry_q <= floor_next;
       end
-    end else if (update_q) begin
-      floor_q[eval_channel] <= eval_floor_q + step;
     end
+
+    assign floor_q[c] = floor_entry_q;
   end
 
   // FLOOR READOUT

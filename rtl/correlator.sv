@@ -6,6 +6,7 @@ module correlator
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic                      burst_start,
   input  logic [4:0]                burst_channel,
@@ -41,14 +42,24 @@ module correlator
   localparam bit STRADDLE = (8 % MACROS) != 0;      // a read cycle can span two segments
 
   // BURST IDENTITY
+  logic       clk_burst;
   logic [4:0] channel_q;
   logic [4:0] word_index_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Gates in front of reset flops also open while reset is low, because a reset held from time
+  // zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_burst (
+    .clk         (clk),
+    .enable      (!rst_n || burst_start),
+    .test_enable (test_enable),
+    .gated_clk   (clk_burst)
+  );
+
+  always_ff @(posedge clk_burst or negedge rst_n) begin
     if (!rst_n) begin
       channel_q <= '0;
       word_index_q <= '0;
-    end else if (burst_start) begin
+    end else begin
       channel_q <= burst_channel;
       word_index_q <= burst_word_index;
     end
@@ -130,27 +141,30 @@ module correlator
       assign samples[m] = read_data[m][16 * p +: 16];
     end
 
+    // Keep the gate enable a bare register, because the accumulator adders are the core's longest path.
     corr_accumulate #(
       .MACROS (MACROS)
     ) u_accumulate (
-      .clk        (clk),
-      .enable     (coef_valid_q),
-      .first      (coef_first_q),
-      .lower_code (lower_code_q),
-      .upper_code (upper_code_q),
-      .lower_re   (lower_re[p]),
-      .lower_im   (lower_im[p]),
-      .upper_re   (upper_re[p]),
-      .upper_im   (upper_im[p]),
-      .samples    (samples),
-      .lane_use   (lane_use_q),
-      .bin_re     (bin_re[p]),
-      .bin_im     (bin_im[p]),
-      .level_sum  (level_sum[p])
+      .clk         (clk),
+      .test_enable (test_enable),
+      .enable      (coef_valid_q),
+      .first       (coef_first_q),
+      .lower_code  (lower_code_q),
+      .upper_code  (upper_code_q),
+      .lower_re    (lower_re[p]),
+      .lower_im    (lower_im[p]),
+      .upper_re    (upper_re[p]),
+      .upper_im    (upper_im[p]),
+      .samples     (samples),
+      .lane_use    (lane_use_q),
+      .bin_re      (bin_re[p]),
+      .bin_im      (bin_im[p]),
+      .level_sum   (level_sum[p])
     );
   end
 
   // NEWEST WORD
+  logic        clk_newest;
   logic [63:0] newest_select;
   logic [63:0] newest_word_q;
 
@@ -161,10 +175,15 @@ module correlator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (coef_valid_q && (|lane_newest_q)) begin
-      newest_word_q <= newest_select;
-    end
+  clock_gate u_gate_newest (
+    .clk         (clk),
+    .enable      (coef_valid_q && (|lane_newest_q)),
+    .test_enable (test_enable),
+    .gated_clk   (clk_newest)
+  );
+
+  always_ff @(posedge clk_newest) begin
+    newest_word_q <= newest_select;
   end
 
   // MAGNITUDES
@@ -244,11 +263,27 @@ module correlator
   end
 
   // EVALUATION RECORD
+  logic clk_record;
+  logic clk_eval_mag;
   logic eval_trail_open_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eval_valid <= 1'b0;
+    end else begin
+      eval_valid <= magnitudes_q;
+    end
+  end
+
+  clock_gate u_gate_record (
+    .clk         (clk),
+    .enable      (!rst_n || magnitudes_q),
+    .test_enable (test_enable),
+    .gated_clk   (clk_record)
+  );
+
+  always_ff @(posedge clk_record or negedge rst_n) begin
+    if (!rst_n) begin
       eval_flag <= 1'b0;
       eval_phase <= '0;
       eval_bin <= '0;
@@ -256,22 +291,25 @@ module correlator
       eval_word_index <= '0;
       eval_trail_open_q <= 1'b0;
     end else begin
-      eval_valid <= magnitudes_q;
-      if (magnitudes_q) begin
-        eval_flag <= |phase_flag;
-        eval_phase <= winner;
-        eval_bin <= best_bin[winner];
-        eval_channel <= channel_q;
-        eval_word_index <= word_index_q;
-        eval_trail_open_q <= trail_open[channel_q];
-      end
+      eval_flag <= |phase_flag;
+      eval_phase <= winner;
+      eval_bin <= best_bin[winner];
+      eval_channel <= channel_q;
+      eval_word_index <= word_index_q;
+      eval_trail_open_q <= trail_open[channel_q];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (magnitudes_q) begin
-      eval_mag <= best;
-    end
+  // The peaks have no reset, so their gate stays shut in reset.
+  clock_gate u_gate_eval_mag (
+    .clk         (clk),
+    .enable      (magnitudes_q),
+    .test_enable (test_enable),
+    .gated_clk   (clk_eval_mag)
+  );
+
+  always_ff @(posedge clk_eval_mag) begin
+    eval_mag <= best;
   end
 
   // The bins and the newest word are read straight from their registers. Bursts start at least
@@ -286,6 +324,7 @@ module correlator
   corr_floor u_floor (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .burst_start     (burst_start),
     .burst_channel   (burst_channel),
     .cfg_thr_k       (cfg_thr_k),

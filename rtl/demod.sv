@@ -5,6 +5,7 @@ module demod
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic                 slot_valid,
   input  logic [1:0]           slot_cycle,
@@ -87,11 +88,22 @@ module demod
                  || (stage2_valid && stage2_active && stage2_channel == slot_channel)
                  || (stage3_valid && stage3_active && stage3_channel == slot_channel);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_entry;
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_entry (
+    .clk         (clk),
+    .enable      (!rst_n || cycle0),
+    .test_enable (test_enable),
+    .gated_clk   (clk_entry)
+  );
+
+  always_ff @(posedge clk_entry or negedge rst_n) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
       entry_channel <= '0;
-    end else if (cycle0) begin
+    end else begin
       entry_valid <= !conflict;
       entry_channel <= slot_channel;
     end
@@ -173,7 +185,16 @@ module demod
   logic signed [8:0]  stage1_cosine;
   logic signed [8:0]  stage1_sine;
   loop_state_t        stage1_state;
+  logic               clk_stage1;
 
+  clock_gate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (cycle3),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage1)
+  );
+
+  // Reset flops stay on the free clock, so that a reset held from time zero still clears them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -186,18 +207,16 @@ module demod
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cycle3) begin
-      stage1_strobe <= decode_strobe;
-      stage1_fraction <= word.timing[8:4];
-      stage1_curvature_i <= curvature_i_next;
-      stage1_curvature_q <= curvature_q_next;
-      stage1_slope_i <= slope_i_next;
-      stage1_slope_q <= slope_q_next;
-      stage1_cosine <= table_cosine;
-      stage1_sine <= table_sine;
-      stage1_state <= decoded;
-    end
+  always_ff @(posedge clk_stage1) begin
+    stage1_strobe <= decode_strobe;
+    stage1_fraction <= word.timing[8:4];
+    stage1_curvature_i <= curvature_i_next;
+    stage1_curvature_q <= curvature_q_next;
+    stage1_slope_i <= slope_i_next;
+    stage1_slope_q <= slope_q_next;
+    stage1_cosine <= table_cosine;
+    stage1_sine <= table_sine;
+    stage1_state <= decoded;
   end
 
   // INTERPOLATION IN CYCLES 0 AND 1
@@ -206,6 +225,7 @@ module demod
 
   demod_farrow u_farrow_i (
     .clk          (clk),
+    .test_enable  (test_enable),
     .load_partial (cycle0),
     .load_output  (cycle1),
     .curvature    (stage1_curvature_i),
@@ -217,6 +237,7 @@ module demod
 
   demod_farrow u_farrow_q (
     .clk          (clk),
+    .test_enable  (test_enable),
     .load_partial (cycle0),
     .load_output  (cycle1),
     .curvature    (stage1_curvature_q),
@@ -235,15 +256,25 @@ module demod
   logic signed [9:0] symbol_q;
 
   demod_rotator u_rotator (
-    .clk        (clk),
-    .advance    (advance),
-    .slot_cycle (slot_cycle),
-    .sample_i   (interpolated_i),
-    .sample_q   (interpolated_q),
-    .cosine     (slot_cycle[1] ? stage1_cosine : stage2_cosine),
-    .sine       (slot_cycle[1] ? stage1_sine : stage2_sine),
-    .symbol_i   (symbol_i),
-    .symbol_q   (symbol_q)
+    .clk         (clk),
+    .test_enable (test_enable),
+    .advance     (advance),
+    .slot_cycle  (slot_cycle),
+    .sample_i    (interpolated_i),
+    .sample_q    (interpolated_q),
+    .cosine      (slot_cycle[1] ? stage1_cosine : stage2_cosine),
+    .sine        (slot_cycle[1] ? stage1_sine : stage2_sine),
+    .symbol_i    (symbol_i),
+    .symbol_q    (symbol_q)
+  );
+
+  logic clk_stage2;
+
+  clock_gate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (cycle3),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage2)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,13 +289,11 @@ module demod
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cycle3) begin
-      stage2_strobe <= stage1_strobe;
-      stage2_cosine <= stage1_cosine;
-      stage2_sine <= stage1_sine;
-      stage2_state <= stage1_state;
-    end
+  always_ff @(posedge clk_stage2) begin
+    stage2_strobe <= stage1_strobe;
+    stage2_cosine <= stage1_cosine;
+    stage2_sine <= stage1_sine;
+    stage2_state <= stage1_state;
   end
 
   // TRAIL SNR IN CYCLES 0 AND 1
@@ -273,6 +302,7 @@ module demod
 
   demod_snr u_snr (
     .clk            (clk),
+    .test_enable    (test_enable),
     .load_logarithm (cycle0),
     .load_result    (cycle1),
     .signal_sum     (stage2_state.quality[31:16]),
@@ -356,6 +386,14 @@ module demod
   logic signed [12:0] stage3_timing_error;
   logic [2:0][4:0]    stage3_soft;
   logic               stage3_header_bit;
+  logic               clk_stage3;
+
+  clock_gate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (cycle3),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage3)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,23 +407,21 @@ module demod
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cycle3) begin
-      stage3_strobe <= stage2_strobe;
-      stage3_symbol_i <= symbol_i;
-      stage3_symbol_q <= symbol_q;
-      stage3_magnitude_i <= magnitude_i;
-      stage3_magnitude_q <= magnitude_q;
-      stage3_negative_i <= negative_i;
-      stage3_negative_q <= negative_q;
-      stage3_swapped <= swapped;
-      stage3_uses_q <= uses_q;
-      stage3_scheme <= scheme;
-      stage3_guard <= guard_symbol;
-      stage3_timing_error <= timing_error_next;
-      stage3_soft <= {soft_next[2], soft_next[1], soft_next[0]};
-      stage3_header_bit <= symbol_i[9];
-    end
+  always_ff @(posedge clk_stage3) begin
+    stage3_strobe <= stage2_strobe;
+    stage3_symbol_i <= symbol_i;
+    stage3_symbol_q <= symbol_q;
+    stage3_magnitude_i <= magnitude_i;
+    stage3_magnitude_q <= magnitude_q;
+    stage3_negative_i <= negative_i;
+    stage3_negative_q <= negative_q;
+    stage3_swapped <= swapped;
+    stage3_uses_q <= uses_q;
+    stage3_scheme <= scheme;
+    stage3_guard <= guard_symbol;
+    stage3_timing_error <= timing_error_next;
+    stage3_soft <= {soft_next[2], soft_next[1], soft_next[0]};
+    stage3_header_bit <= symbol_i[9];
   end
 
   // ERRORS IN CYCLE 0
@@ -490,19 +526,25 @@ module demod
   logic [3:0]         passed_sequence;
   logic [4:0]         passed_fragment;
   logic [1:0]         passed_modulation;
+  logic               clk_errors;
 
-  always_ff @(posedge clk) begin
-    if (cycle0) begin
-      phase_error <= phase_error_next;
-      projection <= projection_next;
-      lock_limit <= lock_limit_next;
-      error_exponent <= amplitude_exponent;
-      timing_error <= timing_error_scaled;
-      passed <= header_pass;
-      passed_sequence <= header_sequence;
-      passed_fragment <= header_fragment;
-      passed_modulation <= header_modulation;
-    end
+  clock_gate u_gate_errors (
+    .clk         (clk),
+    .enable      (cycle0),
+    .test_enable (test_enable),
+    .gated_clk   (clk_errors)
+  );
+
+  always_ff @(posedge clk_errors) begin
+    phase_error <= phase_error_next;
+    projection <= projection_next;
+    lock_limit <= lock_limit_next;
+    error_exponent <= amplitude_exponent;
+    timing_error <= timing_error_scaled;
+    passed <= header_pass;
+    passed_sequence <= header_sequence;
+    passed_fragment <= header_fragment;
+    passed_modulation <= header_modulation;
   end
 
   // LOOP UPDATE IN CYCLE 1
@@ -649,12 +691,18 @@ module demod
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cycle3) begin
-      stage3_state <= stage2_state;
-    end else if (cycle1 && stage3_strobe) begin
-      stage3_state <= updated;
-    end
+  // Loop state, updated in cycle 1 of a symbol
+  logic clk_stage3_state;
+
+  clock_gate u_gate_stage3_state (
+    .clk         (clk),
+    .enable      (cycle3 || (cycle1 && stage3_strobe)),
+    .test_enable (test_enable),
+    .gated_clk   (clk_stage3_state)
+  );
+
+  always_ff @(posedge clk_stage3_state) begin
+    stage3_state <= cycle3 ? stage2_state : updated;
   end
 
   // OUTPUTS IN CYCLE 2
@@ -685,6 +733,15 @@ module demod
     end
   end
 
+  logic clk_outputs;
+
+  clock_gate u_gate_outputs (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (test_enable),
+    .gated_clk   (clk_outputs)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_channel <= '0;
@@ -693,18 +750,16 @@ module demod
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      soft_position <= state.position;
-      soft_count <= bits_per_symbol;
-      soft_value <= stage3_soft;
-      hdr_ok <= header_good;
-      hdr_seq <= passed_sequence;
-      hdr_frag_start <= passed_fragment;
-      hdr_mod <= passed_modulation;
-      end_snr <= end_snr_next;
-      end_rate <= state.mode == MODE_HEADER ? MOD_BPSK : trail_rate;
-    end
+  always_ff @(posedge clk_outputs) begin
+    soft_position <= state.position;
+    soft_count <= bits_per_symbol;
+    soft_value <= stage3_soft;
+    hdr_ok <= header_good;
+    hdr_seq <= passed_sequence;
+    hdr_frag_start <= passed_fragment;
+    hdr_mod <= passed_modulation;
+    end_snr <= end_snr_next;
+    end_rate <= state.mode == MODE_HEADER ? MOD_BPSK : trail_rate;
   end
 
   // Outputs of a trail that the estimator has just abandoned are dropped in the cycle they would leave.
@@ -750,6 +805,7 @@ module demod
     end
   end
 
+  // The result bank stays on the free-running clock because its load waits on the lock, amplitude and position compares.
   always_ff @(posedge clk) begin
     if (emit && trail_ends && !result_wr_req) begin
       result_wr_channel <= stage3_channel;

@@ -1,6 +1,7 @@
 // Piecewise-parabolic interpolation of one component, one multiply-add used twice per slot.
 module demod_farrow (
   input  logic               clk,
+  input  logic               test_enable,
   input  logic               load_partial,   // first pass: (c2 mu + c1)
   input  logic               load_output,    // second pass: (partial mu + c0)
   input  logic signed [10:0] curvature,      // 2 c2
@@ -24,18 +25,37 @@ module demod_farrow (
   assign sum = product + 20'(addend);
   assign scaled = 13'(sum >>> 7);
 
-  always_ff @(posedge clk) begin
-    if (load_partial) begin
-      partial <= 14'(sum >>> 3);
-    end
-    if (load_output) begin
-      if (scaled > 13'sd511) begin
-        sample <= 10'sd511;
-      end else if (scaled < -13'sd512) begin
-        sample <= -10'sd512;
-      end else begin
-        sample <= scaled[9:0];
-      end
+  // FIRST PASS
+  logic clk_partial;
+
+  clock_gate u_gate_partial (
+    .clk         (clk),
+    .enable      (load_partial),
+    .test_enable (test_enable),
+    .gated_clk   (clk_partial)
+  );
+
+  always_ff @(posedge clk_partial) begin
+    partial <= 14'(sum >>> 3);
+  end
+
+  // SECOND PASS
+  logic clk_sample;
+
+  clock_gate u_gate_sample (
+    .clk         (clk),
+    .enable      (load_output),
+    .test_enable (test_enable),
+    .gated_clk   (clk_sample)
+  );
+
+  always_ff @(posedge clk_sample) begin
+    if (scaled > 13'sd511) begin
+      sample <= 10'sd511;
+    end else if (scaled < -13'sd512) begin
+      sample <= -10'sd512;
+    end else begin
+      sample <= scaled[9:0];
     end
   end
 

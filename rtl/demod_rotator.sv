@@ -1,6 +1,7 @@
 // Carrier derotation of the interpolated symbol, one two-stage multiplier used four times per slot.
 module demod_rotator (
   input  logic              clk,
+  input  logic              test_enable,
   input  logic              advance,
   input  logic [1:0]        slot_cycle,
   input  logic signed [9:0] sample_i,
@@ -31,11 +32,18 @@ module demod_rotator (
   assign high_part = operand * $signed(coefficient[8:4]);
   assign low_part = operand * $signed({1'b0, coefficient[3:0]});
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      high_product <= high_part;
-      low_product <= low_part;
-    end
+  logic clk_products;
+
+  clock_gate u_gate_products (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_enable),
+    .gated_clk   (clk_products)
+  );
+
+  always_ff @(posedge clk_products) begin
+    high_product <= high_part;
+    low_product <= low_part;
   end
 
   // STAGE B: SUM AND ACCUMULATE
@@ -53,18 +61,44 @@ module demod_rotator (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (slot_cycle[0]) begin
-        accumulator <= product;
-      end
-      if (slot_cycle == 2'd0) begin
-        symbol_i <= saturated;
-      end
-      if (slot_cycle == 2'd2) begin
-        symbol_q <= saturated;
-      end
-    end
+  // Accumulator in cycles 1 and 3
+  logic clk_accumulator;
+
+  clock_gate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (advance && slot_cycle[0]),
+    .test_enable (test_enable),
+    .gated_clk   (clk_accumulator)
+  );
+
+  always_ff @(posedge clk_accumulator) begin
+    accumulator <= product;
+  end
+
+  // Symbol outputs
+  logic clk_symbol_i;
+  logic clk_symbol_q;
+
+  clock_gate u_gate_symbol_i (
+    .clk         (clk),
+    .enable      (advance && slot_cycle == 2'd0),
+    .test_enable (test_enable),
+    .gated_clk   (clk_symbol_i)
+  );
+
+  clock_gate u_gate_symbol_q (
+    .clk         (clk),
+    .enable      (advance && slot_cycle == 2'd2),
+    .test_enable (test_enable),
+    .gated_clk   (clk_symbol_q)
+  );
+
+  always_ff @(posedge clk_symbol_i) begin
+    symbol_i <= saturated;
+  end
+
+  always_ff @(posedge clk_symbol_q) begin
+    symbol_q <= saturated;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Trail SNR in quarter decibels from the signal and error sums, and the recommended next rate.
 module demod_snr (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        load_logarithm,
   input  logic        load_result,
   input  logic [15:0] signal_sum,
@@ -59,27 +60,41 @@ module demod_snr (
   assign error_log_next = logarithm(error_sum);
 
   // STAGE 1: LOGARITHMS
-  always_ff @(posedge clk) begin
-    if (load_logarithm) begin
-      signal_log <= signal_log_next;
-      error_log <= error_log_next;
-      signal_zero <= signal_sum == '0;
-    end
+  logic clk_logarithm;
+
+  clock_gate u_gate_logarithm (
+    .clk         (clk),
+    .enable      (load_logarithm),
+    .test_enable (test_enable),
+    .gated_clk   (clk_logarithm)
+  );
+
+  always_ff @(posedge clk_logarithm) begin
+    signal_log <= signal_log_next;
+    error_log <= error_log_next;
+    signal_zero <= signal_sum == '0;
   end
 
   // STAGE 2: 24 log2(S/N) - 20, which is 20 log10(S/N) - 5 dB in quarter decibels
   assign difference = $signed({2'b00, signal_log}) - $signed({2'b00, error_log});
   assign scaled = 11'(difference) + 11'(difference >>> 1) - 11'sd20;
 
-  always_ff @(posedge clk) begin
-    if (load_result) begin
-      if (signal_zero || scaled < 0) begin
-        snr <= '0;
-      end else if (scaled > 11'sd255) begin
-        snr <= 8'd255;
-      end else begin
-        snr <= scaled[7:0];
-      end
+  logic clk_result;
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (load_result),
+    .test_enable (test_enable),
+    .gated_clk   (clk_result)
+  );
+
+  always_ff @(posedge clk_result) begin
+    if (signal_zero || scaled < 0) begin
+      snr <= '0;
+    end else if (scaled > 11'sd255) begin
+      snr <= 8'd255;
+    end else begin
+      snr <= scaled[7:0];
     end
   end
 

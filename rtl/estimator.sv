@@ -5,6 +5,7 @@ module estimator
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic                 eval_valid,
   input  logic [4:0]           eval_channel,
@@ -95,12 +96,22 @@ module estimator
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 32; c++) begin
-      if (store && eval_channel == 5'(c)) begin
-        peak[c] <= eval_peak;
-      end
+  for (genvar c = 0; c < 32; c++) begin : g_peak
+    logic        clk_peak;
+    logic [13:0] channel_peak;
+
+    clock_gate u_gate_peak (
+      .clk(clk),
+      .enable(store && eval_channel == 5'(c)),
+      .test_enable(test_enable),
+      .gated_clk(clk_peak)
+    );
+
+    always_ff @(posedge clk_peak) begin
+      channel_peak <= eval_peak;
     end
+
+    assign peak[c] = channel_peak;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,32 +152,57 @@ module estimator
   assign previous_re = $signed(eval_bin_re[previous_bin]);
   assign previous_im = $signed(eval_bin_im[previous_bin]);
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      record.cross_re <= 16'(next_re) - 16'(next_im) + 16'(previous_re) + 16'(previous_im);
-      record.cross_im <= 16'(next_re) + 16'(next_im) + 16'(previous_im) - 16'(previous_re);
-      record.base_re <= base_re;
-      record.base_im <= base_im;
-      record.centre <= eval_mag[eval_phase];
-      record.right <= eval_mag[2'(eval_phase + 2'd1)];
-      if (eval_phase == 2'd0) begin
-        record.left_valid <= replace && phase_three[eval_channel];
-        record.left <= peak[eval_channel];
-      end else begin
-        record.left_valid <= 1'b1;
-        record.left <= eval_mag[2'(eval_phase - 2'd1)];
-      end
-      record.bin <= eval_bin;
-      record.sample_phase <= eval_phase;
-      record.mode <= MODE_IDLE;
+  logic clk_record;
+  logic clk_record_channel;
+  logic clk_confirm;
+
+  clock_gate u_gate_record (
+    .clk(clk),
+    .enable(store),
+    .test_enable(test_enable),
+    .gated_clk(clk_record)
+  );
+
+  always_ff @(posedge clk_record) begin
+    record.cross_re <= 16'(next_re) - 16'(next_im) + 16'(previous_re) + 16'(previous_im);
+    record.cross_im <= 16'(next_re) + 16'(next_im) + 16'(previous_im) - 16'(previous_re);
+    record.base_re <= base_re;
+    record.base_im <= base_im;
+    record.centre <= eval_mag[eval_phase];
+    record.right <= eval_mag[2'(eval_phase + 2'd1)];
+    if (eval_phase == 2'd0) begin
+      record.left_valid <= replace && phase_three[eval_channel];
+      record.left <= peak[eval_channel];
+    end else begin
+      record.left_valid <= 1'b1;
+      record.left <= eval_mag[2'(eval_phase - 2'd1)];
     end
-    if (store || confirm) begin
-      record_channel <= eval_channel;
-    end
-    if (confirm) begin
-      record_newest <= eval_newest_word[63:16];
-      record_next_phase0 <= eval_mag[0];
-    end
+    record.bin <= eval_bin;
+    record.sample_phase <= eval_phase;
+    record.mode <= MODE_IDLE;
+  end
+
+  clock_gate u_gate_record_channel (
+    .clk(clk),
+    .enable(store || confirm),
+    .test_enable(test_enable),
+    .gated_clk(clk_record_channel)
+  );
+
+  always_ff @(posedge clk_record_channel) begin
+    record_channel <= eval_channel;
+  end
+
+  clock_gate u_gate_confirm (
+    .clk(clk),
+    .enable(confirm),
+    .test_enable(test_enable),
+    .gated_clk(clk_confirm)
+  );
+
+  always_ff @(posedge clk_confirm) begin
+    record_newest <= eval_newest_word[63:16];
+    record_next_phase0 <= eval_mag[0];
   end
 
   // ANGLES OF THE TWO PREAMBLE HALVES AND THE TIMING FRACTION
@@ -205,6 +241,7 @@ module estimator
   cordic_vector u_cordic (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .start        (estimate_start),
     .first_x      (doubled_re + 17'($signed(stored.cross_re))),
     .first_y      (doubled_im + 17'($signed(stored.cross_im))),
@@ -218,25 +255,33 @@ module estimator
 
   // Phase 3 and the confirming evaluation's phase 0 are neighbours.
   estimator_fraction u_fraction (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .start      (estimate_start),
-    .left_valid (stored.left_valid),
-    .left       (stored.left),
-    .centre     (stored.centre),
-    .right      (stored.sample_phase == 2'd3 ? record_next_phase0 : stored.right),
-    .busy       (fraction_busy),
-    .fraction   (fraction)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (test_enable),
+    .start       (estimate_start),
+    .left_valid  (stored.left_valid),
+    .left        (stored.left),
+    .centre      (stored.centre),
+    .right       (stored.sample_phase == 2'd3 ? record_next_phase0 : stored.right),
+    .busy        (fraction_busy),
+    .fraction    (fraction)
   );
 
-  always_ff @(posedge clk) begin
-    if (estimate_start) begin
-      estimate_channel <= record_channel;
-      estimate_newest <= record_newest;
-      estimate_bin <= stored.bin;
-      estimate_phase <= stored.sample_phase;
-      estimate_peak <= stored.centre;
-    end
+  logic clk_estimate;
+
+  clock_gate u_gate_estimate (
+    .clk(clk),
+    .enable(estimate_start),
+    .test_enable(test_enable),
+    .gated_clk(clk_estimate)
+  );
+
+  always_ff @(posedge clk_estimate) begin
+    estimate_channel <= record_channel;
+    estimate_newest <= record_newest;
+    estimate_bin <= stored.bin;
+    estimate_phase <= stored.sample_phase;
+    estimate_peak <= stored.centre;
   end
 
   // JOB HANDSHAKES
@@ -279,17 +324,25 @@ module estimator
   assign centre_angle = first_angle + 16'(delta >>> 1);
   assign bin_signed = estimate_bin == 2'd3 ? -3'sd1 : $signed({1'b0, estimate_bin});
 
-  always_ff @(posedge clk) begin
-    if (post_start) begin
-      post_delta <= delta;
-      post_centre <= centre_angle;
-      post_bin <= bin_signed;
-      post_fraction <= fraction;
-      init_channel <= estimate_channel;
-      init_history <= estimate_newest;
-      init_timing <= 12'({1'b0, estimate_phase} + 3'd2) * 12'd512 + (12'(fraction) <<< 3);
-      init_amplitude <= 12'(estimate_peak >> 2);
-    end
+  logic clk_post;
+  logic clk_init;
+
+  clock_gate u_gate_post (
+    .clk(clk),
+    .enable(post_start),
+    .test_enable(test_enable),
+    .gated_clk(clk_post)
+  );
+
+  always_ff @(posedge clk_post) begin
+    post_delta <= delta;
+    post_centre <= centre_angle;
+    post_bin <= bin_signed;
+    post_fraction <= fraction;
+    init_channel <= estimate_channel;
+    init_history <= estimate_newest;
+    init_timing <= 12'({1'b0, estimate_phase} + 3'd2) * 12'd512 + (12'(fraction) <<< 3);
+    init_amplitude <= 12'(estimate_peak >> 2);
   end
 
   // b x 118/128 cycle, modulo one cycle
@@ -314,11 +367,16 @@ module estimator
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (post_valid) begin
-      init_phase <= post_centre + bin_phase + fraction_phase + post_delta + 16'(post_delta >>> 4) + 16'(post_delta >>> 5);
-      init_frequency <= (16'(post_bin) <<< 13) + 16'(post_delta >>> 2);
-    end
+  clock_gate u_gate_init (
+    .clk(clk),
+    .enable(post_valid),
+    .test_enable(test_enable),
+    .gated_clk(clk_init)
+  );
+
+  always_ff @(posedge clk_init) begin
+    init_phase <= post_centre + bin_phase + fraction_phase + post_delta + 16'(post_delta >>> 4) + 16'(post_delta >>> 5);
+    init_frequency <= (16'(post_bin) <<< 13) + 16'(post_delta >>> 2);
   end
 
   assign post_ready = !post_valid && !init_pending;

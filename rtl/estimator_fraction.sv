@@ -2,6 +2,7 @@
 module estimator_fraction (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,
   input  logic               start,
   input  logic               left_valid,
   input  logic [13:0]        left,
@@ -24,6 +25,8 @@ module estimator_fraction (
   logic               fits;
   logic [5:0]         quotient_next;
   logic [6:0]         rounded;
+  logic               clk_divisor;
+  logic               clk_division;
 
   assign numerator = $signed({2'b00, right}) - $signed({2'b00, left});
   assign denominator = ($signed({3'b000, centre}) <<< 1) - $signed({3'b000, left}) - $signed({3'b000, right});
@@ -35,21 +38,57 @@ module estimator_fraction (
   assign quotient_next = {quotient, fits};
   assign rounded = ({1'b0, quotient_next} + 7'd1) >> 1;
 
+  // OPERANDS
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_divisor (
+    .clk(clk),
+    .enable(!rst_n || start),
+    .test_enable(test_enable),
+    .gated_clk(clk_divisor)
+  );
+
+  always_ff @(posedge clk_divisor or negedge rst_n) begin
+    if (!rst_n) begin
+      negative <= 1'b0;
+      divisor <= '0;
+    end else begin
+      negative <= numerator[15];
+      divisor <= 17'(unsigned'(denominator));
+    end
+  end
+
+  // DIVISION STEPS
+  clock_gate u_gate_division (
+    .clk(clk),
+    .enable(!rst_n || start || busy),
+    .test_enable(test_enable),
+    .gated_clk(clk_division)
+  );
+
+  always_ff @(posedge clk_division or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      quotient <= '0;
+      remainder <= '0;
+    end else if (start) begin
+      remainder <= 18'(magnitude);
+      quotient <= '0;
+      step <= 3'd5;
+    end else begin
+      remainder <= fits ? doubled - {1'b0, divisor} : doubled;
+      quotient <= quotient_next[4:0];
+      step <= step - 3'd1;
+    end
+  end
+
+  // RESULT
+  // The result keeps its enable, because the early-out compares on the read data settle too late for a clock gate.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      step <= '0;
-      quotient <= '0;
       fraction <= '0;
-      negative <= 1'b0;
-      remainder <= '0;
-      divisor <= '0;
     end else if (start) begin
-      negative <= numerator[15];
-      remainder <= 18'(magnitude);
-      divisor <= 17'(unsigned'(denominator));
-      quotient <= '0;
-      step <= 3'd5;
       busy <= 1'b0;
       if (!left_valid || numerator == 0) begin
         fraction <= '0;
@@ -58,14 +97,9 @@ module estimator_fraction (
       end else begin
         busy <= 1'b1;
       end
-    end else if (busy) begin
-      remainder <= fits ? doubled - {1'b0, divisor} : doubled;
-      quotient <= quotient_next[4:0];
-      step <= step - 3'd1;
-      if (step == 3'd0) begin
-        busy <= 1'b0;
-        fraction <= negative ? -$signed(rounded) : $signed(rounded);
-      end
+    end else if (busy && step == 3'd0) begin
+      busy <= 1'b0;
+      fraction <= negative ? -$signed(rounded) : $signed(rounded);
     end
   end
 

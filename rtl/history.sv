@@ -6,6 +6,7 @@ module history
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic                      slot_valid,
   input  logic [1:0]                slot_cycle,
@@ -84,24 +85,46 @@ module history
 
   // Samples before a channel's first phase 0 are not written, so every stored word is whole and
   // window words older than the first one read as the zeros of the clear.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        phase_q[c] <= 2'(c);
-        started_q[c] <= (c % 4 == 0);
-      end
-      word_macro_q <= '0;
-      word_row_q <= '0;
-    end else if (slot_start) begin
-      phase_q[slot_channel] <= slot_phase + 2'd1;
-      if (slot_completes) begin
-        started_q[slot_channel] <= 1'b1;
-      end
-      if (slot_request) begin
-        word_macro_q[slot_channel] <= advance_macro;
-        word_row_q[slot_channel] <= advance_row;
+  // A channel's gate opens on each of its slot starts, and the started flag and the word position
+  // keep their own conditions inside it. Gates in front of reset flops also open while reset is
+  // low, because a reset held from time zero has no falling edge and simulation then applies it
+  // only at a clock edge.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_position
+    logic                  clk_position;
+    logic [1:0]            phase_entry_q;
+    logic                  started_entry_q;
+    logic [MACRO_BITS-1:0] macro_entry_q;
+    logic [2:0]            row_entry_q;
+
+    clock_gate u_gate_position (
+      .clk         (clk),
+      .enable      (!rst_n || (slot_start && (slot_channel == 5'(c)))),
+      .test_enable (test_enable),
+      .gated_clk   (clk_position)
+    );
+
+    always_ff @(posedge clk_position or negedge rst_n) begin
+      if (!rst_n) begin
+        phase_entry_q <= 2'(c);
+        started_entry_q <= (c % 4 == 0);
+        macro_entry_q <= '0;
+        row_entry_q <= '0;
+      end else begin
+        phase_entry_q <= slot_phase + 2'd1;
+        if (slot_completes) begin
+          started_entry_q <= 1'b1;
+        end
+        if (slot_request) begin
+          macro_entry_q <= advance_macro;
+          row_entry_q <= advance_row;
+        end
       end
     end
+
+    assign phase_q[c] = phase_entry_q;
+    assign started_q[c] = started_entry_q;
+    assign word_macro_q[c] = macro_entry_q;
+    assign word_row_q[c] = row_entry_q;
   end
 
   // EVALUATION REQUESTS
@@ -115,18 +138,18 @@ module history
   logic       start_allowed;
   logic       start_pending;
   logic       start;
+  logic       pending_load;
+  logic       clk_pending;
 
   assign start_allowed = slot_start && (slots_since_start_q == 2'd3);
   assign start_pending = start_allowed && pending_q;
   assign start = start_allowed && (pending_q || slot_request);
+  assign pending_load = slot_request && (start_pending || (!pending_q && !start));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slots_since_start_q <= 2'd3;
       pending_q <= 1'b0;
-      pending_channel_q <= '0;
-      pending_macro_q <= '0;
-      pending_row_q <= '0;
     end else if (slot_start) begin
       if (start) begin
         slots_since_start_q <= 2'd1;
@@ -134,11 +157,25 @@ module history
         slots_since_start_q <= slots_since_start_q + 2'd1;
       end
       pending_q <= start_pending ? slot_request : (pending_q || (slot_request && !start));
-      if (slot_request && (start_pending || (!pending_q && !start))) begin
-        pending_channel_q <= slot_channel;
-        pending_macro_q <= slot_macro;
-        pending_row_q <= slot_row;
-      end
+    end
+  end
+
+  clock_gate u_gate_pending (
+    .clk         (clk),
+    .enable      (!rst_n || pending_load),
+    .test_enable (test_enable),
+    .gated_clk   (clk_pending)
+  );
+
+  always_ff @(posedge clk_pending or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_channel_q <= '0;
+      pending_macro_q <= '0;
+      pending_row_q <= '0;
+    end else begin
+      pending_channel_q <= slot_channel;
+      pending_macro_q <= slot_macro;
+      pending_row_q <= slot_row;
     end
   end
 
@@ -147,20 +184,32 @@ module history
   logic [4:0] setup_channel_q;
   logic [MACRO_BITS-1:0] setup_macro_q;
   logic [2:0] setup_row_q;
+  logic       clk_setup;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_q <= 1'b0;
+    end else begin
+      setup_q <= start;
+    end
+  end
+
+  clock_gate u_gate_setup (
+    .clk         (clk),
+    .enable      (!rst_n || start),
+    .test_enable (test_enable),
+    .gated_clk   (clk_setup)
+  );
+
+  always_ff @(posedge clk_setup or negedge rst_n) begin
+    if (!rst_n) begin
       setup_channel_q <= '0;
       setup_macro_q <= '0;
       setup_row_q <= '0;
     end else begin
-      setup_q <= start;
-      if (start) begin
-        setup_channel_q <= start_pending ? pending_channel_q : slot_channel;
-        setup_macro_q <= start_pending ? pending_macro_q : slot_macro;
-        setup_row_q <= start_pending ? pending_row_q : slot_row;
-      end
+      setup_channel_q <= start_pending ? pending_channel_q : slot_channel;
+      setup_macro_q <= start_pending ? pending_macro_q : slot_macro;
+      setup_row_q <= start_pending ? pending_row_q : slot_row;
     end
   end
 
@@ -185,6 +234,8 @@ module history
   logic                      issue_q;
   logic [2:0]                issue_step_q;
   logic                      burst_reads;
+  logic                      clk_read_row;
+  logic                      clk_lane_offset;
 
   always_comb begin
     oldest_sum = 4'(setup_macro_q) + OLDEST_OFFSET;
@@ -228,13 +279,26 @@ module history
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (burst_reads) begin
-      row_q <= read_row;
-    end
-    if (setup_q) begin
-      lane_offset_q <= start_offset;
-    end
+  clock_gate u_gate_read_row (
+    .clk         (clk),
+    .enable      (burst_reads),
+    .test_enable (test_enable),
+    .gated_clk   (clk_read_row)
+  );
+
+  always_ff @(posedge clk_read_row) begin
+    row_q <= read_row;
+  end
+
+  clock_gate u_gate_lane_offset (
+    .clk         (clk),
+    .enable      (setup_q),
+    .test_enable (test_enable),
+    .gated_clk   (clk_lane_offset)
+  );
+
+  always_ff @(posedge clk_lane_offset) begin
+    lane_offset_q <= start_offset;
   end
 
   // CLEAR AFTER RESET
@@ -242,16 +306,28 @@ module history
   // core's own initialisation pass, before any slot arrives.
   logic       clear_q;
   logic [7:0] clear_address_q;
+  logic       clk_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_q <= 1'b1;
+    end else if (clear_q && (clear_address_q == 8'd255)) begin
+      clear_q <= 1'b0;
+    end
+  end
+
+  clock_gate u_gate_clear (
+    .clk         (clk),
+    .enable      (!rst_n || clear_q),
+    .test_enable (test_enable),
+    .gated_clk   (clk_clear)
+  );
+
+  always_ff @(posedge clk_clear or negedge rst_n) begin
+    if (!rst_n) begin
       clear_address_q <= '0;
-    end else if (clear_q) begin
+    end else begin
       clear_address_q <= clear_address_q + 8'd1;
-      if (clear_address_q == 8'd255) begin
-        clear_q <= 1'b0;
-      end
     end
   end
 
@@ -288,14 +364,33 @@ module history
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < QUEUE_DEPTH; e++) begin
-      if (push && push_index == 2'(e)) begin
-        queue_q[e] <= slot_entry;
-      end else if (pop && e < QUEUE_DEPTH - 1) begin
-        queue_q[e] <= queue_q[e + 1];
+  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_queue
+    logic   clk_entry;
+    logic   entry_push;
+    logic   entry_shift;
+    write_t entry_q;
+
+    assign entry_push = push && (push_index == 2'(e));
+    assign entry_shift = pop && (e < QUEUE_DEPTH - 1);
+
+    clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (entry_push || entry_shift),
+      .test_enable (test_enable),
+      .gated_clk   (clk_entry)
+    );
+
+    if (e < QUEUE_DEPTH - 1) begin : g_shift
+      always_ff @(posedge clk_entry) begin
+        entry_q <= entry_push ? slot_entry : queue_q[e + 1];
+      end
+    end else begin : g_tail
+      always_ff @(posedge clk_entry) begin
+        entry_q <= slot_entry;
       end
     end
+
+    assign queue_q[e] = entry_q;
   end
 
   // MACRO INPUTS
@@ -307,6 +402,7 @@ module history
   logic [3:0]               phase_select_q;
   logic [63:0]              write_data;
   logic [63:0]              write_mask;
+  logic                     clk_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,10 +426,20 @@ module history
         address_q[m] <= burst_reads ? read_address[m] : write_entry.address;
       end
     end
+  end
+
+  clock_gate u_gate_write (
+    .clk         (clk),
+    .enable      (clear_q || write_now),
+    .test_enable (test_enable),
+    .gated_clk   (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
     if (clear_q) begin
       sample_q <= '0;
       phase_select_q <= 4'b1111;
-    end else if (write_now) begin
+    end else begin
       sample_q <= write_entry.sample;
       phase_select_q <= 4'b0001 << write_entry.phase;
     end

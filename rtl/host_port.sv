@@ -6,6 +6,7 @@ module host_port
   input  logic        rst_n,
   input  logic        clk_host,
   input  logic        rst_host_n,
+  input  logic        test_enable,
 
   input  logic [7:0]  host_rx_data,
   input  logic        host_rx_valid,
@@ -61,6 +62,7 @@ module host_port
   host_rx u_rx (
     .clk_host(clk_host),
     .rst_n(port_rst_n),
+    .test_enable(test_enable),
     .host_rx_data(host_rx_data),
     .host_rx_valid(host_rx_valid),
     .host_rx_ready(host_rx_ready),
@@ -96,29 +98,24 @@ module host_port
   // REGISTER ACCESS
   logic       command_seen;
   logic [1:0] settle;
+  logic       command_load;
+  logic       done_load;
+
+  assign command_load = !reg_req && settle == 2'd0 && command_flag != command_seen;
+  assign done_load = reg_req && reg_ack;
 
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
-      command_seen <= 1'b0;
       reg_req <= 1'b0;
-      reg_write <= 1'b0;
-      reg_addr <= 8'd0;
-      reg_wdata <= 14'd0;
-      done_data <= 16'd0;
       settle <= 2'd0;
       done_flag <= 1'b0;
     end else begin
-      if (!reg_req && settle == 2'd0 && command_flag != command_seen) begin
-        command_seen <= command_flag;
+      if (command_load) begin
         reg_req <= 1'b1;
-        reg_write <= command_write;
-        reg_addr <= command_address;
-        reg_wdata <= command_data;
       end
 
-      if (reg_req && reg_ack) begin
+      if (done_load) begin
         reg_req <= 1'b0;
-        done_data <= reg_rdata;
         settle <= 2'd3;
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;
@@ -130,23 +127,92 @@ module host_port
     end
   end
 
+  // COMMAND FIELDS
+  logic clk_command;
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_command (
+    .clk(clk),
+    .enable(!port_rst_n || command_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_command)
+  );
+
+  always_ff @(posedge clk_command or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      command_seen <= 1'b0;
+      reg_write <= 1'b0;
+      reg_addr <= 8'd0;
+      reg_wdata <= 14'd0;
+    end else begin
+      command_seen <= command_flag;
+      reg_write <= command_write;
+      reg_addr <= command_address;
+      reg_wdata <= command_data;
+    end
+  end
+
+  // READ RESULT
+  logic clk_done;
+
+  clock_gate u_gate_done (
+    .clk(clk),
+    .enable(!port_rst_n || done_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_done)
+  );
+
+  always_ff @(posedge clk_done or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      done_data <= 16'd0;
+    end else begin
+      done_data <= reg_rdata;
+    end
+  end
+
   // PACKET BYTES
   // The write pointer is published three clk_core cycles after the entry is written.
+  logic packet_accept;
+
   assign packet_ready = (packet_write - packet_read_pointer) != 3'd4;
+  assign packet_accept = packet_valid && packet_ready;
 
   always_ff @(posedge clk or negedge port_rst_n) begin
     if (!port_rst_n) begin
       packet_write <= 3'd0;
       packet_delay <= '0;
       packet_published <= 3'd0;
-      packet_entries <= '0;
     end else begin
-      if (packet_valid && packet_ready) begin
-        packet_entries[packet_write[1:0]] <= {packet_last, packet_data};
+      if (packet_accept) begin
         packet_write <= packet_write + 3'd1;
       end
       packet_delay <= {packet_delay[0], packet_write};
       packet_published <= packet_delay[1];
+    end
+  end
+
+  for (genvar e = 0; e < 4; e++) begin : g_packet_entry
+    logic [8:0] entry;
+    logic       entry_load;
+    logic       clk_entry;
+
+    assign entry_load = packet_accept && packet_write[1:0] == 2'(e);
+    assign packet_entries[e] = entry;
+
+    clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(!port_rst_n || entry_load),
+      .test_enable(test_enable),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge port_rst_n) begin
+      if (!port_rst_n) begin
+        entry <= 9'd0;
+      end else begin
+        entry <= {packet_last, packet_data};
+      end
     end
   end
 

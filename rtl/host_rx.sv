@@ -4,6 +4,7 @@ module host_rx
 (
   input  logic        clk_host,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [7:0]  host_rx_data,
   input  logic        host_rx_valid,
   output logic        host_rx_ready,
@@ -97,8 +98,6 @@ module host_rx
     if (!rst_n) begin
       count <= 2'd0;
       command_write <= 1'b0;
-      command_address <= 8'd0;
-      command_data <= 14'd0;
       busy <= 1'b0;
       issue <= 1'b0;
       command_flag <= 1'b0;
@@ -110,16 +109,6 @@ module host_rx
       command_write <= write_next;
       busy <= busy_next;
       host_rx_ready <= !busy_next && !(host_rx_ready && last_next);
-
-      if (byte_valid && count == 2'd1) begin
-        command_address <= rx_data;
-      end
-      if (byte_valid && count == 2'd2) begin
-        command_data[13:8] <= rx_data[5:0];
-      end
-      if (byte_valid && count == 2'd3) begin
-        command_data[7:0] <= rx_data;
-      end
 
       // fields settle for one clk_host period before the core sees the flag
       issue <= busy_next && !busy;
@@ -133,6 +122,68 @@ module host_rx
       if (bad_opcode) begin
         error_flag <= !error_flag;
       end
+    end
+  end
+
+  // COMMAND FIELDS
+  logic       address_load;
+  logic       data_high_load;
+  logic       data_low_load;
+  logic       clk_address;
+  logic       clk_data_high;
+  logic       clk_data_low;
+  logic [5:0] data_high;
+  logic [7:0] data_low;
+
+  assign address_load = byte_valid && count == 2'd1;
+  assign data_high_load = byte_valid && count == 2'd2;
+  assign data_low_load = byte_valid && count == 2'd3;
+  assign command_data = {data_high, data_low};
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_address (
+    .clk(clk_host),
+    .enable(!rst_n || address_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_address)
+  );
+
+  always_ff @(posedge clk_address or negedge rst_n) begin
+    if (!rst_n) begin
+      command_address <= 8'd0;
+    end else begin
+      command_address <= rx_data;
+    end
+  end
+
+  clock_gate u_gate_data_high (
+    .clk(clk_host),
+    .enable(!rst_n || data_high_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_data_high)
+  );
+
+  always_ff @(posedge clk_data_high or negedge rst_n) begin
+    if (!rst_n) begin
+      data_high <= 6'd0;
+    end else begin
+      data_high <= rx_data[5:0];
+    end
+  end
+
+  clock_gate u_gate_data_low (
+    .clk(clk_host),
+    .enable(!rst_n || data_low_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_data_low)
+  );
+
+  always_ff @(posedge clk_data_low or negedge rst_n) begin
+    if (!rst_n) begin
+      data_low <= 8'd0;
+    end else begin
+      data_low <= rx_data;
     end
   end
 

@@ -4,6 +4,7 @@ module mbist
 (
   input  logic                    clk,
   input  logic                    rst_n,         // core reset without the BIST hold
+  input  logic                    test_enable,
   input  logic                    bist_select,   // clk_tck level
   input  logic                    bist_start,    // clk_tck toggle
   input  logic [MBIST_MACROS-1:0] mbist_fail,
@@ -51,6 +52,18 @@ module mbist
   logic       fail_any;
   logic       running;
   logic [MBIST_MACROS-1:0] fail_macro;
+  logic       command_enable;
+  logic       command_access;
+  logic       command_write;
+  logic       command_read;
+  logic [8:0] command_address;
+  logic       command_data;
+  logic       command_check;
+  logic       command_expect;
+  logic       command_clear;
+  logic       march_issue;
+  logic       address_load;
+  logic       result_load;
 
   // TCK SIGNALS
   sync_2ff u_select_sync (
@@ -77,6 +90,27 @@ module mbist
   assign next_descending = (element == 3'd2) || (element == 3'd3);
   assign last_address = descending ? (address == 9'd0) : (address == LAST_ADDRESS);
 
+  // BANK ENABLES
+  // Only OFF, STOP and DISABLE run with select low, so CLEAR, MARCH and DRAIN act only
+  // while select_sync is high.
+  assign march_issue = select_sync && (state == MARCH);
+  assign address_load = select_sync && ((state == CLEAR) || ((state == MARCH) && last_op));
+  assign result_load = select_sync && ((state == CLEAR) || ((state == DRAIN) && (wait_count == '0)));
+
+  // COMMAND
+  always_comb begin
+    mbist_cmd = '0;
+    mbist_cmd[MBIST_EN] = command_enable;
+    mbist_cmd[MBIST_MEN] = command_access;
+    mbist_cmd[MBIST_WEN] = command_write;
+    mbist_cmd[MBIST_REN] = command_read;
+    mbist_cmd[MBIST_ADDR_LSB +: 9] = command_address;
+    mbist_cmd[MBIST_DATA] = command_data;
+    mbist_cmd[MBIST_CHECK] = command_check;
+    mbist_cmd[MBIST_EXPECT] = command_expect;
+    mbist_cmd[MBIST_CLEAR] = command_clear;
+  end
+
   // CONTROL
   // Reset leaves the hold on for 8 cycles, so that the divided host clock runs while the
   // host domain's reset is still asserted. Its synchroniser is then cleared by a clock
@@ -89,14 +123,15 @@ module mbist
       start_pending <= 1'b0;
       element <= '0;
       step <= 1'b0;
-      address <= '0;
       bist_hold <= 1'b1;
-      mbist_cmd <= '0;
-      mbist_cmd[MBIST_CLEAR] <= 1'b1;
+      command_enable <= 1'b0;
+      command_access <= 1'b0;
+      command_write <= 1'b0;
+      command_read <= 1'b0;
+      command_check <= 1'b0;
+      command_clear <= 1'b1;
       done <= 1'b0;
-      fail_any <= 1'b0;
       running <= 1'b0;
-      fail_macro <= '0;
     end else begin
       start_previous <= start_sync;
       if (start_edge) begin
@@ -104,11 +139,11 @@ module mbist
       end
 
       // idle command unless a state below issues one
-      mbist_cmd[MBIST_MEN] <= 1'b0;
-      mbist_cmd[MBIST_WEN] <= 1'b0;
-      mbist_cmd[MBIST_REN] <= 1'b0;
-      mbist_cmd[MBIST_CHECK] <= 1'b0;
-      mbist_cmd[MBIST_CLEAR] <= 1'b0;
+      command_access <= 1'b0;
+      command_write <= 1'b0;
+      command_read <= 1'b0;
+      command_check <= 1'b0;
+      command_clear <= 1'b0;
 
       if (wait_count != '0) begin
         wait_count <= wait_count - 3'd1;
@@ -122,7 +157,7 @@ module mbist
         case (state)
           OFF: begin
             start_pending <= 1'b0;
-            mbist_cmd[MBIST_CLEAR] <= 1'b1;
+            command_clear <= 1'b1;
             if (select_sync) begin
               state <= HOLD;
               bist_hold <= 1'b1;
@@ -133,7 +168,7 @@ module mbist
           HOLD: begin
             if (wait_count == '0) begin
               state <= ENABLE;
-              mbist_cmd[MBIST_EN] <= 1'b1;
+              command_enable <= 1'b1;
               wait_count <= 3'(IDLE_CYCLES - 1);
             end
           end
@@ -154,37 +189,24 @@ module mbist
           // a start edge in here needs nothing more, the run starts from the top anyway
           CLEAR: begin
             start_pending <= 1'b0;
-            mbist_cmd[MBIST_CLEAR] <= 1'b1;
+            command_clear <= 1'b1;
             done <= 1'b0;
-            fail_any <= 1'b0;
             running <= 1'b1;
-            fail_macro <= '0;
             element <= '0;
             step <= 1'b0;
-            address <= '0;
             if (wait_count == '0) begin
               state <= MARCH;
             end
           end
 
           MARCH: begin
-            mbist_cmd[MBIST_MEN] <= 1'b1;
-            mbist_cmd[MBIST_WEN] <= write_op;
-            mbist_cmd[MBIST_REN] <= read_op;
-            mbist_cmd[MBIST_ADDR_LSB +: 9] <= address;
-            mbist_cmd[MBIST_DATA] <= element[0];
-            mbist_cmd[MBIST_CHECK] <= read_op;
-            mbist_cmd[MBIST_EXPECT] <= ~element[0];
+            command_access <= 1'b1;
+            command_write <= write_op;
+            command_read <= read_op;
+            command_check <= read_op;
             step <= !last_op;
-            if (last_op) begin
-              if (last_address) begin
-                element <= element + 3'd1;
-                address <= next_descending ? LAST_ADDRESS : 9'd0;
-              end else if (descending) begin
-                address <= address - 9'd1;
-              end else begin
-                address <= address + 9'd1;
-              end
+            if (last_op && last_address) begin
+              element <= element + 3'd1;
             end
             if (start_edge) begin
               state <= CLEAR;
@@ -199,8 +221,6 @@ module mbist
           DRAIN: begin
             if (wait_count == '0) begin
               state <= RESULT;
-              fail_macro <= mbist_fail;
-              fail_any <= |mbist_fail;
             end
           end
 
@@ -214,7 +234,7 @@ module mbist
           STOP: begin
             if (wait_count == '0) begin
               state <= DISABLE;
-              mbist_cmd[MBIST_EN] <= 1'b0;
+              command_enable <= 1'b0;
               wait_count <= 3'(IDLE_CYCLES - 1);
             end
           end
@@ -231,6 +251,77 @@ module mbist
           end
         endcase
       end
+    end
+  end
+
+  // MARCH COMMAND FIELDS
+  logic clk_march;
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_march (
+    .clk(clk),
+    .enable(!rst_n || march_issue),
+    .test_enable(test_enable),
+    .gated_clk(clk_march)
+  );
+
+  always_ff @(posedge clk_march or negedge rst_n) begin
+    if (!rst_n) begin
+      command_address <= '0;
+      command_data <= 1'b0;
+      command_expect <= 1'b0;
+    end else begin
+      command_address <= address;
+      command_data <= element[0];
+      command_expect <= ~element[0];
+    end
+  end
+
+  // MARCH ADDRESS
+  logic clk_address;
+
+  clock_gate u_gate_address (
+    .clk(clk),
+    .enable(!rst_n || address_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_address)
+  );
+
+  always_ff @(posedge clk_address or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+    end else if (state == CLEAR) begin
+      address <= '0;
+    end else if (last_address) begin
+      address <= next_descending ? LAST_ADDRESS : 9'd0;
+    end else if (descending) begin
+      address <= address - 9'd1;
+    end else begin
+      address <= address + 9'd1;
+    end
+  end
+
+  // RESULT
+  logic clk_result;
+
+  clock_gate u_gate_result (
+    .clk(clk),
+    .enable(!rst_n || result_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_result)
+  );
+
+  always_ff @(posedge clk_result or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_macro <= '0;
+      fail_any <= 1'b0;
+    end else if (state == CLEAR) begin
+      fail_macro <= '0;
+      fail_any <= 1'b0;
+    end else begin
+      fail_macro <= mbist_fail;
+      fail_any <= |mbist_fail;
     end
   end
 

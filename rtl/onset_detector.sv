@@ -6,6 +6,7 @@ module onset_detector
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   input  logic                    slot_valid,
   input  logic [1:0]              slot_cycle,
@@ -53,6 +54,7 @@ module onset_detector
   ) u_history (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .slot_valid       (slot_valid),
     .slot_cycle       (slot_cycle),
     .slot_channel     (slot_channel),
@@ -75,6 +77,7 @@ module onset_detector
   ) u_correlator (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .burst_start      (burst_start),
     .burst_channel    (burst_channel),
     .burst_word_index (burst_word_index),

@@ -4,6 +4,7 @@ module regs
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         reg_req,            // held until reg_ack
   input  logic         reg_write,
@@ -115,39 +116,95 @@ module regs
   logic                      samples_low_full;
   logic [15:0]               samples_held;        // SAMPLES_LO as of the last SAMPLES_HI read
   logic [COUNTERS-1:0][15:0] counter;
+  logic [15:0]               dropped_count;
   logic [16:0]               dropped_sum;
   logic [15:0]               samples_low_next;
+  logic                      samples_high_load;
+  logic                      samples_held_load;
 
-  assign dropped_sum = {1'b0, counter[0]} + {13'd0, dropped_q};
+  assign dropped_sum = {1'b0, dropped_count} + {13'd0, dropped_q};
+  assign counter[0] = dropped_count;
   assign samples_low_next = samples_low + 16'(processed_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       samples_low <= 16'd0;
-      samples_high <= 16'd0;
       samples_low_full <= 1'b0;
-      samples_held <= 16'd0;
-      counter <= '0;
+      dropped_count <= 16'd0;
     end else if (clear_counters) begin
       samples_low <= 16'd0;
-      samples_high <= 16'd0;
       samples_low_full <= 1'b0;
-      samples_held <= 16'd0;
-      counter <= '0;
+      dropped_count <= 16'd0;
     end else begin
       samples_low <= samples_low_next;
       samples_low_full <= (samples_low_next == 16'hFFFF);
-      if (processed_q && samples_low_full) begin
-        samples_high <= samples_high + 16'd1;
-      end
-      if (snapshot) begin
-        samples_held <= samples_low;
-      end
-      counter[0] <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
-      for (int i = 1; i < COUNTERS; i++) begin
-        if (event_q[i] && counter[i] != 16'hFFFF) begin
-          counter[i] <= counter[i] + 16'd1;
-        end
+      dropped_count <= dropped_sum[16] ? 16'hFFFF : dropped_sum[15:0];
+    end
+  end
+
+  // SAMPLES UPPER HALF
+  logic clk_samples_high;
+
+  assign samples_high_load = clear_counters || (processed_q && samples_low_full);
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_samples_high (
+    .clk(clk),
+    .enable(!rst_n || samples_high_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_samples_high)
+  );
+
+  always_ff @(posedge clk_samples_high or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_high <= 16'd0;
+    end else begin
+      samples_high <= clear_counters ? 16'd0 : samples_high + 16'd1;
+    end
+  end
+
+  // SAMPLES_LO SNAPSHOT
+  logic clk_samples_held;
+
+  assign samples_held_load = clear_counters || snapshot;
+
+  clock_gate u_gate_samples_held (
+    .clk(clk),
+    .enable(!rst_n || samples_held_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_samples_held)
+  );
+
+  always_ff @(posedge clk_samples_held or negedge rst_n) begin
+    if (!rst_n) begin
+      samples_held <= 16'd0;
+    end else begin
+      samples_held <= clear_counters ? 16'd0 : samples_low;
+    end
+  end
+
+  // EVENT COUNTERS
+  for (genvar c = 1; c < COUNTERS; c++) begin : g_event_counter
+    logic [15:0] count;
+    logic        count_load;
+    logic        clk_counter;
+
+    assign count_load = clear_counters || (event_q[c] && count != 16'hFFFF);
+    assign counter[c] = count;
+
+    clock_gate u_gate_counter (
+      .clk(clk),
+      .enable(!rst_n || count_load),
+      .test_enable(test_enable),
+      .gated_clk(clk_counter)
+    );
+
+    always_ff @(posedge clk_counter or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 16'd0;
+      end else begin
+        count <= clear_counters ? 16'd0 : count + 16'd1;
       end
     end
   end
@@ -195,49 +252,47 @@ module regs
   // ACCESS SEQUENCE
   // A FLOOR read takes floor_value three cycles after floor_sel changes. The correlator
   // registers it and may hold it for one cycle of its own, so two are not enough.
+  logic access_load;
+  logic write_access;
+  logic read_load;
+  logic [15:0] read_next;
+
+  assign access_load = (state == IDLE) && reg_req;
+  assign write_access = (state == ACCESS) && access_write;
+  assign read_load = ((state == ACCESS) && !access_write && !is_state_word && !is_floor)
+                     || ((state == FLOOR_READ) && !floor_wait)
+                     || ((state == STATE_READ) && state_rd_ack);
+
+  always_comb begin
+    case (state)
+      FLOOR_READ: read_next = {2'd0, floor_value};
+      STATE_READ: read_next = state_slice;
+      default: read_next = read_value;
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      access_address <= 8'd0;
-      access_write <= 1'b0;
-      access_data <= 14'd0;
-      floor_sel <= 5'd0;
       floor_wait <= 1'b0;
       state_rd_req <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= 16'd0;
-      cfg_thr_k <= THR_K_RESET;
-      cfg_thr_min <= THR_MIN_RESET;
       cfg_frac_shift <= FRAC_SHIFT_RESET;
       cfg_floor_shift <= FLOOR_SHIFT_RESET;
-      cfg_end_level <= END_LEVEL_RESET;
-      cfg_rate_snr1 <= RATE_SNR1_RESET;
-      cfg_rate_snr2 <= RATE_SNR2_RESET;
-      state_select <= 6'd0;
     end else begin
       reg_ack <= 1'b0;
 
       case (state)
         IDLE: begin
           if (reg_req) begin
-            access_address <= reg_addr;
-            access_write <= reg_write;
-            access_data <= reg_wdata;
-            floor_sel <= reg_addr[4:0];
             state <= ACCESS;
           end
         end
         ACCESS: begin
           if (access_write) begin
             case (access_address)
-              REG_THR_K: cfg_thr_k <= access_data[7:0];
-              REG_THR_MIN: cfg_thr_min <= access_data[13:0];
               REG_FRAC_SHIFT: cfg_frac_shift <= access_data[2:0];
               REG_FLOOR_SHIFT: cfg_floor_shift <= access_data[2:0];
-              REG_END_LEVEL: cfg_end_level <= access_data[7:0];
-              REG_RATE_SNR1: cfg_rate_snr1 <= access_data[7:0];
-              REG_RATE_SNR2: cfg_rate_snr2 <= access_data[7:0];
-              REG_STATE_SELECT: state_select <= access_data[5:0];
               default: begin
               end
             endcase
@@ -250,7 +305,6 @@ module regs
             floor_wait <= 1'b1;
             state <= FLOOR_READ;
           end else begin
-            reg_rdata <= read_value;
             reg_ack <= reg_req;
             state <= reg_req ? RELEASE : IDLE;
           end
@@ -258,7 +312,6 @@ module regs
         FLOOR_READ: begin
           floor_wait <= 1'b0;
           if (!floor_wait) begin
-            reg_rdata <= {2'd0, floor_value};
             reg_ack <= reg_req;
             state <= reg_req ? RELEASE : IDLE;
           end
@@ -266,7 +319,6 @@ module regs
         STATE_READ: begin
           if (state_rd_ack) begin
             state_rd_req <= 1'b0;
-            reg_rdata <= state_slice;
             reg_ack <= reg_req;
             state <= reg_req ? RELEASE : IDLE;
           end
@@ -280,6 +332,159 @@ module regs
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // REQUEST CAPTURE
+  logic clk_access;
+
+  clock_gate u_gate_access (
+    .clk(clk),
+    .enable(!rst_n || access_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_access)
+  );
+
+  always_ff @(posedge clk_access or negedge rst_n) begin
+    if (!rst_n) begin
+      access_address <= 8'd0;
+      access_write <= 1'b0;
+      access_data <= 14'd0;
+      floor_sel <= 5'd0;
+    end else begin
+      access_address <= reg_addr;
+      access_write <= reg_write;
+      access_data <= reg_wdata;
+      floor_sel <= reg_addr[4:0];
+    end
+  end
+
+  // READ DATA REGISTER
+  logic clk_read;
+
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(!rst_n || read_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= 16'd0;
+    end else begin
+      reg_rdata <= read_next;
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  logic thr_k_load;
+  logic thr_min_load;
+  logic end_level_load;
+  logic rate_snr1_load;
+  logic rate_snr2_load;
+  logic state_select_load;
+  logic clk_thr_k;
+  logic clk_thr_min;
+  logic clk_end_level;
+  logic clk_rate_snr1;
+  logic clk_rate_snr2;
+  logic clk_state_select;
+
+  assign thr_k_load = write_access && (access_address == REG_THR_K);
+  assign thr_min_load = write_access && (access_address == REG_THR_MIN);
+  assign end_level_load = write_access && (access_address == REG_END_LEVEL);
+  assign rate_snr1_load = write_access && (access_address == REG_RATE_SNR1);
+  assign rate_snr2_load = write_access && (access_address == REG_RATE_SNR2);
+  assign state_select_load = write_access && (access_address == REG_STATE_SELECT);
+
+  clock_gate u_gate_thr_k (
+    .clk(clk),
+    .enable(!rst_n || thr_k_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_thr_k)
+  );
+
+  always_ff @(posedge clk_thr_k or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_thr_k <= THR_K_RESET;
+    end else begin
+      cfg_thr_k <= access_data[7:0];
+    end
+  end
+
+  clock_gate u_gate_thr_min (
+    .clk(clk),
+    .enable(!rst_n || thr_min_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_thr_min)
+  );
+
+  always_ff @(posedge clk_thr_min or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_thr_min <= THR_MIN_RESET;
+    end else begin
+      cfg_thr_min <= access_data[13:0];
+    end
+  end
+
+  clock_gate u_gate_end_level (
+    .clk(clk),
+    .enable(!rst_n || end_level_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_end_level)
+  );
+
+  always_ff @(posedge clk_end_level or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_end_level <= END_LEVEL_RESET;
+    end else begin
+      cfg_end_level <= access_data[7:0];
+    end
+  end
+
+  clock_gate u_gate_rate_snr1 (
+    .clk(clk),
+    .enable(!rst_n || rate_snr1_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_rate_snr1)
+  );
+
+  always_ff @(posedge clk_rate_snr1 or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rate_snr1 <= RATE_SNR1_RESET;
+    end else begin
+      cfg_rate_snr1 <= access_data[7:0];
+    end
+  end
+
+  clock_gate u_gate_rate_snr2 (
+    .clk(clk),
+    .enable(!rst_n || rate_snr2_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_rate_snr2)
+  );
+
+  always_ff @(posedge clk_rate_snr2 or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rate_snr2 <= RATE_SNR2_RESET;
+    end else begin
+      cfg_rate_snr2 <= access_data[7:0];
+    end
+  end
+
+  clock_gate u_gate_state_select (
+    .clk(clk),
+    .enable(!rst_n || state_select_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_state_select)
+  );
+
+  always_ff @(posedge clk_state_select or negedge rst_n) begin
+    if (!rst_n) begin
+      state_select <= 6'd0;
+    end else begin
+      state_select <= access_data[5:0];
     end
   end
 

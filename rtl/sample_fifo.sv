@@ -4,6 +4,7 @@ module sample_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             test_enable,
   input  logic             write_enable,   // ignored while full
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
@@ -14,7 +15,11 @@ module sample_fifo #(
   output logic             read_valid
 );
 
+  // Every entry is written on a gated clock of its own, and the array keeps one name
+  // for the crossing checks.
+  // verilator lint_off MULTIDRIVEN
   logic [WIDTH-1:0] storage [8];
+  // verilator lint_on MULTIDRIVEN
   logic [3:0]       write_binary;
   logic [3:0]       write_binary_next;
   logic [3:0]       write_gray;
@@ -23,24 +28,40 @@ module sample_fifo #(
   logic [3:0]       read_binary_next;
   logic [3:0]       read_gray;
   logic [3:0]       write_gray_sync;
+  logic             write_load;
+  logic             read_load;
 
   // WRITE SIDE
   assign write_full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
   assign write_binary_next = write_binary + 4'd1;
+  assign write_load = write_enable && !write_full;
 
   always_ff @(posedge write_clk or negedge write_rst_n) begin
     if (!write_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
-    end else if (write_enable && !write_full) begin
+    end else if (write_load) begin
       write_binary <= write_binary_next;
       write_gray <= write_binary_next ^ (write_binary_next >> 1);
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_enable && !write_full) begin
-      storage[write_binary[2:0]] <= write_data;
+  // STORAGE
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    logic entry_load;
+    logic clk_entry;
+
+    assign entry_load = write_load && write_binary[2:0] == 3'(e);
+
+    clock_gate u_gate_entry (
+      .clk(write_clk),
+      .enable(entry_load),
+      .test_enable(test_enable),
+      .gated_clk(clk_entry)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      storage[e] <= write_data;
     end
   end
 
@@ -67,12 +88,24 @@ module sample_fifo #(
   assign read_valid = read_gray != write_gray_sync;
   assign read_data = storage[read_binary[2:0]];
   assign read_binary_next = read_binary + 4'd1;
+  assign read_load = read_enable && read_valid;
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  logic clk_read;
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_read (
+    .clk(read_clk),
+    .enable(!read_rst_n || read_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if (read_enable && read_valid) begin
+    end else begin
       read_binary <= read_binary_next;
       read_gray <= read_binary_next ^ (read_binary_next >> 1);
     end

@@ -2,6 +2,7 @@
 module sample_in (
   input  logic       clk_smp,
   input  logic       rst_smp_n,
+  input  logic       test_enable,
   input  logic       smp_sync,
   input  logic [7:0] smp_i,
   input  logic [7:0] smp_q,
@@ -27,6 +28,8 @@ module sample_in (
   logic [24:0] read_entry;
   logic [3:0]  entry_drop_count;
   logic [3:0]  taken_drop_count;
+  logic        drop_load;
+  logic        take_load;
 
   // CAPTURE
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
@@ -51,12 +54,29 @@ module sample_in (
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       last_channel <= 5'd31;
-      drop_count <= 4'd0;
     end else if (capture_valid) begin
       last_channel <= channel;
-      if (fifo_full) begin
-        drop_count <= drop_count + 4'd1;
-      end
+    end
+  end
+
+  logic clk_drop;
+
+  assign drop_load = capture_valid && fifo_full;
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_drop (
+    .clk(clk_smp),
+    .enable(!rst_smp_n || drop_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_drop)
+  );
+
+  always_ff @(posedge clk_drop or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      drop_count <= 4'd0;
+    end else begin
+      drop_count <= drop_count + 4'd1;
     end
   end
 
@@ -68,6 +88,7 @@ module sample_in (
   ) u_fifo (
     .write_clk(clk_smp),
     .write_rst_n(rst_smp_n),
+    .test_enable(test_enable),
     .write_enable(capture_valid),
     .write_data(write_entry),
     .write_full(fifo_full),
@@ -85,10 +106,21 @@ module sample_in (
   assign sample_q = read_entry[7:0];
   assign sample_dropped = entry_drop_count - taken_drop_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic clk_take;
+
+  assign take_load = sample_take && sample_valid;
+
+  clock_gate u_gate_take (
+    .clk(clk),
+    .enable(!rst_n || take_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_take)
+  );
+
+  always_ff @(posedge clk_take or negedge rst_n) begin
     if (!rst_n) begin
       taken_drop_count <= 4'd0;
-    end else if (sample_take && sample_valid) begin
+    end else begin
       taken_drop_count <= entry_drop_count;
     end
   end

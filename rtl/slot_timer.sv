@@ -2,6 +2,7 @@
 module slot_timer (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       test_enable,
   input  logic       sample_valid,
   input  logic [4:0] sample_channel,
   input  logic [7:0] sample_i,
@@ -29,9 +30,6 @@ module slot_timer (
     if (!rst_n) begin
       slot_valid <= 1'b0;
       slot_cycle <= 2'd0;
-      slot_channel <= 5'd0;
-      slot_i <= 8'd0;
-      slot_q <= 8'd0;
       count_processed <= 1'b0;
       count_dropped <= 4'd0;
     end else begin
@@ -40,13 +38,34 @@ module slot_timer (
       if (slot_start) begin
         slot_valid <= 1'b1;
         slot_cycle <= 2'd0;
-        slot_channel <= sample_channel;
-        slot_i <= sample_i;
-        slot_q <= sample_q;
       end else if (slot_valid) begin
         slot_valid <= (slot_cycle != 2'd3);
         slot_cycle <= slot_cycle + 2'd1;
       end
+    end
+  end
+
+  // SLOT SAMPLE
+  logic clk_slot;
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_slot (
+    .clk(clk),
+    .enable(!rst_n || slot_start),
+    .test_enable(test_enable),
+    .gated_clk(clk_slot)
+  );
+
+  always_ff @(posedge clk_slot or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_channel <= 5'd0;
+      slot_i <= 8'd0;
+      slot_q <= 8'd0;
+    end else begin
+      slot_channel <= sample_channel;
+      slot_i <= sample_i;
+      slot_q <= sample_q;
     end
   end
 

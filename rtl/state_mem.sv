@@ -4,6 +4,7 @@ module state_mem
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_enable,
 
   input  logic                   slot_valid,
   input  logic [1:0]             slot_cycle,
@@ -87,16 +88,12 @@ module state_mem
       read_enable <= 1'b0;
       address <= '0;
       source <= SOURCE_NONE;
-      init_address <= '0;
-      init_done <= 1'b0;
     end else if (!init_done) begin
       memory_enable <= 1'b1;
       write_enable <= 1'b1;
       read_enable <= 1'b0;
       address <= init_address;
       source <= SOURCE_NONE;
-      init_address <= init_address + 6'd1;
-      init_done <= init_address == 6'd63;
     end else if (demod_read) begin
       memory_enable <= 1'b1;
       write_enable <= 1'b0;
@@ -132,6 +129,31 @@ module state_mem
       write_enable <= 1'b0;
       read_enable <= 1'b0;
       source <= SOURCE_NONE;
+    end
+  end
+
+  // INIT PASS
+  logic init_load;
+  logic clk_init;
+
+  assign init_load = !init_done;
+
+  // Gates in front of reset flops also open while reset is low, because a reset held from
+  // time zero has no falling edge and simulation then applies it only at a clock edge.
+  clock_gate u_gate_init (
+    .clk(clk),
+    .enable(!rst_n || init_load),
+    .test_enable(test_enable),
+    .gated_clk(clk_init)
+  );
+
+  always_ff @(posedge clk_init or negedge rst_n) begin
+    if (!rst_n) begin
+      init_address <= '0;
+      init_done <= 1'b0;
+    end else begin
+      init_address <= init_address + 6'd1;
+      init_done <= init_address == 6'd63;
     end
   end
 

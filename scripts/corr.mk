@@ -1,7 +1,9 @@
 # CORRELATOR UNIT TEST
 CORR_OUT := build/corr_unit
 CORR_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CORR_MODELS = $(CORR_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CORR_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+CORR_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CORR_MODELS = $(CORR_CELL_MODELS)/sg13g2_stdcell.v $(CORR_CELL_MODELS)/sg13g2_udp.v \
+  $(CORR_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(CORR_SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
 CORR_CHECK = $(PYTHON) scripts/corr_unit.py --models $(CORR_MODELS) --simulator '$(SIM_RUN)'
 
 .PHONY: check-corr check-corr-fails

@@ -54,6 +54,7 @@ module corr_unit_tb
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .slot_valid(slot_valid),
     .slot_cycle(slot_cycle),
     .slot_channel(slot_channel),
