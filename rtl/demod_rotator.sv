@@ -32,18 +32,12 @@ module demod_rotator (
   assign high_part = operand * $signed(coefficient[8:4]);
   assign low_part = operand * $signed({1'b0, coefficient[3:0]});
 
-  logic clk_products;
-
-  clock_gate u_gate_products (
-    .clk         (clk),
-    .enable      (advance),
-    .test_enable (test_enable),
-    .gated_clk   (clk_products)
-  );
-
-  always_ff @(posedge clk_products) begin
-    high_product <= high_part;
-    low_product <= low_part;
+  // The products load in every cycle of a slot, so a gate would not pay for itself here.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      high_product <= high_part;
+      low_product <= low_part;
+    end
   end
 
   // STAGE B: SUM AND ACCUMULATE

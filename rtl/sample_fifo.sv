@@ -15,11 +15,7 @@ module sample_fifo #(
   output logic             read_valid
 );
 
-  // Every entry is written on a gated clock of its own, and the array keeps one name
-  // for the crossing checks.
-  // verilator lint_off MULTIDRIVEN
   logic [WIDTH-1:0] storage [8];
-  // verilator lint_on MULTIDRIVEN
   logic [3:0]       write_binary;
   logic [3:0]       write_binary_next;
   logic [3:0]       write_gray;
@@ -47,21 +43,11 @@ module sample_fifo #(
   end
 
   // STORAGE
-  for (genvar e = 0; e < 8; e++) begin : g_entry
-    logic entry_load;
-    logic clk_entry;
-
-    assign entry_load = write_load && write_binary[2:0] == 3'(e);
-
-    clock_gate u_gate_entry (
-      .clk(write_clk),
-      .enable(entry_load),
-      .test_enable(test_enable),
-      .gated_clk(clk_entry)
-    );
-
-    always_ff @(posedge clk_entry) begin
-      storage[e] <= write_data;
+  // The words stay on the free sample clock. Gated one by one, they would form a memory with a
+  // write clock for each word, which the checks' reading of the RTL cannot map to flops.
+  always_ff @(posedge write_clk) begin
+    if (write_load) begin
+      storage[write_binary[2:0]] <= write_data;
     end
   end
 
