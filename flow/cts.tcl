@@ -56,6 +56,7 @@ global_connect
 estimate_parasitics -placement
 report_scenes repaired
 report_sram_advance repaired
+report_clock_gates cts
 
 # CLOCK REPORTS
 set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]

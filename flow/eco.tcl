@@ -49,6 +49,17 @@ write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2
 # REPORTS
 report_scenes final
 report_sram_advance final
+report_clock_gates final
+
+# Three worst setup, hold and clock-gate enable paths of every scene
+set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]
+foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+  set file $::env(RESULTS_DIR)/final_paths_$scene.rpt
+  report_checks -scenes $scene -path_delay max -group_path_count 3 -format end > $file
+  report_checks -scenes $scene -path_delay min -group_path_count 3 -format end >> $file
+  report_checks -scenes $scene -path_delay max -to $gate_enables -group_path_count 3 -format end >> $file
+  report_checks -scenes $scene -path_delay min -to $gate_enables -group_path_count 3 -format end >> $file
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RESULTS_DIR)/final_limits.rpt
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner > $::env(RESULTS_DIR)/final_skew_$corner.rpt

@@ -199,8 +199,9 @@ def main():
     most = max(pads_per_edge.values())
     pad_limited = (2 * (float(settings["IO_SEALRING_OFFSET"]) + float(settings["IO_BONDPAD_SIZE"]) + float(settings["IO_LENGTH"]))
                    + most * float(settings["IO_WIDTH"]) + (most + 1) * float(settings["IO_MIN_GAP"]))
+    floor = float(settings["UTILIZATION_FLOOR"])
     if (die[2] - die[0]) / dbu > math.ceil(pad_limited):
-        check.expect(utilisation >= target - 1.0, f"utilisation {utilisation:.1f}% under {target:.0f}% on a core-limited die")
+        check.expect(utilisation >= floor, f"utilisation {utilisation:.1f}% under the floor of {floor:.1f}% on a core-limited die")
 
     # PADS AND PINS
     for name, component in design["components"].items():
