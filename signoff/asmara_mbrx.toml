@@ -6,6 +6,12 @@ synth = "build/asmara_mbrx/synth.v"
 def = "build/asmara_mbrx/final.def"
 gds = "build/asmara_mbrx/final.gds"
 
+# GOALS
+# Workload power 20% below release 1.1 (79.54 mW in run signoff_5), by clock gating
+[[goal]]
+figure = "power_mw"
+max = 63.6
+
 # PAD RING VIEWS
 # The kit's cell views and those of its pads and bond pads
 [platform]
