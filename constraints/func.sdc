@@ -58,13 +58,6 @@ set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_smp]
 
-# SCAN HOP
-# Chains are stitched by location, and one passes from the host reset synchroniser to the sample one,
-# clocks that share no functional path. With scan_en low the hop carries nothing; one core period
-# bounds it as it bounds the FIFO crossing.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks clk_smp]
-set_false_path -hold -from [get_clocks clk_host] -to [get_clocks clk_smp]
-
 # SCAN INPUTS
 # smp_i[7:0] also feed the first flop of each scan chain, which runs on clk_core. With scan_en low that
 # path is idle; a bound above the sample bus budget keeps it from reading as a failed crossing.
