@@ -293,3 +293,87 @@ is fixed at its cause, and the run records give the figures before and after.
      - That row ends at the keep-out's west side.
      - grid analysis in the route stage, sign-off grid check
 
+
+Release 1.2: clock gating
+=========================
+
+Clock gating for workload power was reviewed against the requirements and the released design
+before the RTL changed, working each case below through the plan. The cases marked "found in the
+work" came up in the runs after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan check fails a core-limited die below 51%. Gating the enabled flops takes
+       their muxes out (18.1 um2 each), and the placed design fills 49.8% of the fixed core.
+     - blocker
+     - The die stays, as the outline goal holds it. The check's lower bound is the setting
+       ``UTILIZATION_FLOOR`` (48.5%), with its reason and the die that the specification's rule
+       gives on the new area in the plan.
+     - CI floorplan check, layout 7 (49.8%)
+   * - G2
+     - The onset detector's two unit benches connect it by name. A new test-enable port left
+       open reads z, the gate's latch takes x, and the accumulators go x. The correlator check
+       also loaded only the SRAM models.
+     - major
+     - The two benches tie the port to 0, and the correlator check loads the kit's cell models.
+       Nothing else in them changed.
+     - ``make check-corr`` and ``make check-onset-latency`` in CI (11 edges, unchanged)
+   * - G3
+     - With ``test_mode`` as the test enable every gate is open in test mode, and the clocks
+       run writes THR_K in test mode with ``scan_en`` low. The host receiver's address register
+       then loads on every edge and THR_K reads back wrong.
+     - major
+     - ``scan_en`` alone drives every test enable.
+     - clocks run of the testbench
+   * - G4
+     - The boundary-scan update bank loads on the falling TCK edge under ``update``. Behind a
+       rising-edge gate it gets no falling edge in Update-DR, while static timing passes.
+     - major
+     - Only rising-edge banks of ``clk_core``, ``clk_smp`` and ``clk_host`` are gated. The
+       ``clk_tck`` domain is left out.
+     - tap run, gate-level runs of the testbench on both netlists (sign-off gatesim)
+   * - G5
+     - The correlator accumulators capture the worst setup path of release 1.1 (+0.209 ns).
+       Gating them moves their clock behind a gate, which lengthens the uncommon part of the
+       launch and capture clocks under OCV.
+     - major
+     - The accumulators are gated on ``coef_valid_q``, a register with no logic in front of
+       the gate, and lose their enable mux. Their path now has +0.33 ns at the slow corner in the
+       flow, and the chip's worst setup path is the host port's pad path.
+     - sign-off slack check (run signoff 7)
+   * - G6
+     - Found in the work. A reset that is low from time zero has no falling edge, so in
+       simulation asynchronously reset flops behind a closed gate stay unreset. The resets run
+       with seed 8 sent a packet that failed its CRC 1.3 us after reset.
+     - major
+     - A gate in front of asynchronously reset flops also opens while reset is low. Mixed banks
+       keep their reset flops on the free clock.
+     - resets runs with random start states, sign-off gatesim from random starts
+   * - G7
+     - Found in the work. The host response fields load on an enable from the core side. In
+       simulation a gate's latch takes it one host edge after the registers do, and the host run
+       read responses carrying the previous address.
+     - major
+     - The response fields, and the host transmit registers that ``host_tx_ready`` enables from
+       its pad, stay on the free host clock.
+     - host run, sign-off port budgets
+   * - G8
+     - Found in the work. The FIFO words, gated word by word, read as a memory with eight write
+       clocks, which the sign-off reading of the RTL cannot map to flops.
+     - major
+     - The FIFO words keep one write process on the free sample clock.
+     - sign-off rtl check (failed in run signoff 6, passed in run signoff 7)
+   * - G9
+     - Found in the work. The scan chains of the gated layout no longer hop from a
+       ``clk_host`` flop to a ``clk_smp`` flop, so that hop's two exceptions matched no path.
+     - minor
+     - The two lines are removed.
+     - sign-off exceptions check

@@ -287,7 +287,8 @@ Scan
 
 With ``test_mode`` = 1 every functional flop is clocked from ``clk``, the
 sample and host domains through clock muxes, and the reset synchronisers pass
-``rst_n`` straight through. ``scan_en`` = 1 selects shift. Shift and capture
+``rst_n`` straight through. ``scan_en`` = 1 selects shift and opens every
+clock gate, and ``test_mode`` alone leaves the gates to their enables. Shift and capture
 run at 25 MHz (``clk`` at 40 ns). ``rst_n`` is held at 1 through shift and
 capture unless reset itself is under test, and ``jtag_trst_n`` is held at 0 so
 that MBIST cannot be selected. The TAP, boundary-scan and BIST-control flops

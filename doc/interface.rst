@@ -1031,7 +1031,9 @@ Test modes
 
 Scan uses 8 chains. With ``test_mode`` = 1 chain ``i`` enters on
 ``smp_i[i]`` and leaves on ``host_tx_data[i]``, which carries the chain even
-while EXTEST is loaded. ``scan_en`` = 1 selects shift. All scanned flops are
+while EXTEST is loaded. ``scan_en`` = 1 selects shift and holds every clock
+gate open, and with ``scan_en`` = 0 the gates follow their enables, so that
+capture sees the functional clocking. All scanned flops are
 clocked from ``clk`` at 40 ns, the sample and host domains through clock
 muxes. The TAP, boundary-scan and BIST-control flops on ``jtag_tck`` are
 not scanned. The chain lengths of the placed design are listed in the

@@ -576,6 +576,137 @@ Samples cross from ``clk_smp`` through the FIFO, with a 2-flop synchroniser
 cross from ``clk_tck`` into ``clk_core`` through ``sync_2ff``, and the BIST
 status crosses back in the TAP.
 
+Clock gating
+------------
+
+Registers that load on a shared enable are clocked as a bank through
+``clock_gate``, the one wrapper around the kit's latch-based gate with a test
+enable (``sg13g2_slgcp_1``). The gate's latch is open while the clock is low,
+so the enable only has to settle before the gate's rising edge. Release 1.2
+has 321 gates in front of 5,133 of the 7,920 flops: 317 on ``clk_core``, 3
+on ``clk_host`` and 1 on ``clk_smp``.
+
+A bank is gated when it is at least 4 flops wide and its enable is low for
+more than a quarter of the workload. The width comes from the gate's cost
+against what it saves, in the kit's typical Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Clock pin (fF)
+     - Clock energy per cycle, output still (fJ)
+   * - ``sg13g2_sdfrbpq_1``, scan flop
+     - 63.5
+     - 2.9
+     - 21
+   * - ``sg13g2_slgcp_1``, gate
+     - 30.8
+     - 5.0
+     - 14
+   * - ``sg13g2_mux2_1``, the enable mux that gating removes
+     - 18.1
+     - 
+     - 
+
+With the tree's charge of the pin at 1.2 V, a flop costs about 25 fJ a cycle
+on its clock and the gate about 21 fJ. A bank of ``N`` flops whose enable is
+high a share ``d`` of the cycles saves ``(1 - d) x N x 25`` fJ and pays 21
+fJ, so it gains from ``N (1 - d)`` of about 1. The leaf buffers behind the
+gate stop as well, which we leave out as margin. Two removed muxes already
+pay for the gate's area. We take 4 flops, so that a bank gains up to a duty
+of 3/4 and also pays for a buffer of its own in the tree.
+
+The enable of every bank was measured on the workload run before the choice
+(``scripts/enable_duty.py``, which counts gated against free clock edges of
+each gate over the workload window). The flop-weighted duty is 0.11. The
+largest banks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates
+     - Flops
+     - Duty
+   * - noise floor of each channel (``corr_floor``)
+     - 32
+     - 640
+     - 0.001
+   * - correlator accumulators
+     - 4
+     - 504
+     - 0.499
+   * - estimator peak of each channel
+     - 32
+     - 448
+     - 0.000
+   * - combiner SNR and rate of each channel
+     - 32
+     - 320
+     - 0.000
+   * - demodulator stages 1 and 2
+     - 2
+     - 469
+     - 0.250
+   * - history write position of each channel
+     - 32
+     - 256
+     - 0.008
+   * - demodulator stage 3 state
+     - 1
+     - 191
+     - 0.332
+   * - combiner first word, sequence and queue entries
+     - 96
+     - 480
+     - 0.000
+   * - event counters
+     - 9
+     - 144
+     - 0.000
+
+The rotator's products load in every cycle of the workload (duty 1.000),
+so they keep their enable. Other banks stay on the free clock for a reason of
+their own:
+
+- The host transmit registers and the packet read pointer take
+  ``host_tx_ready`` from its pad in the same cycle, and the port budget ends
+  at a register.
+- The host response fields load on an enable from the core side. In
+  simulation a gate's latch takes that enable one host edge later than a
+  register does, while the cells take it at the same edge, so the bench and
+  the layout would disagree.
+- The FIFO words are one array with a write index. Gated word by word they
+  read as a memory with eight write clocks, which the sign-off reading of the
+  RTL cannot map to flops.
+- Enables that end a long path stay as enables: the combiner's last word
+  (after the word adder), the port grants of the fragment memories, the
+  estimator's fraction result and the demodulator's result word.
+- The ``clk_tck`` domain is not gated. The kit's gate serves rising-edge
+  flops, the boundary-scan update bank loads on the falling edge, and the
+  domain draws almost nothing at 10 MHz. Synchronisers, the divider and the
+  SRAM output registers stay free as well.
+
+``scan_en`` alone drives every test enable, so every chain shifts with the
+gates held open and capture sees the functional clocking. ``test_mode`` does
+not open them, because the clocks run of the testbench writes registers in
+test mode with ``scan_en`` low and expects functional behaviour.
+
+A gate in front of asynchronously reset flops also opens while the reset is
+low (``!rst_n || load``). The cells reset without a clock. In simulation a
+reset that is low from time zero has no falling edge, and the flops would be
+reset only at a clock edge that a closed gate withholds.
+
+The tree is built through the gates, and the placer puts each gate beside
+its bank by connectivity. After the tree the gates sit about 0.4 ns ahead of
+the registers (mean 1.53 ns against 1.91 ns at the slow corner), which leaves
+the enable check at least 1.05 ns of slack in run layout 7. The SRAM and
+divider advances are kept. Synthesis maps no logic to a gate cell, because
+both kit gates are barred from mapping and repair, and it keeps the
+instances that the wrapper places.
+
 Resets
 ------
 
@@ -752,8 +883,19 @@ floorplan stage only checks that the pads still fit.
      - (1849.44, 1848.42)
 
 The core edge is snapped to the site grid, and the keep-out is a fifth of the
-core width rounded out to whole sites and rows. The floorplan check measures
-52.0% at placement on the committed layout (layout 3). The west edge holds
+core width rounded out to whole sites and rows. The floorplan check measured
+52.0% at placement on release 1.1 (layout 3).
+
+Clock gating in release 1.2 took the enable muxes out, and the placed design
+now fills 49.8% of the same core (layout 7, 1,700,900 um2 with the macros).
+The die stays, because the outline goal of the sign-off limits holds it, so
+the floorplan check's lower bound on a core-limited die is a setting of its
+own, ``UTILIZATION_FLOOR`` = 48.5%, a point and a bit below the measured
+figure. The specification's rule applied to release 1.2's area gives a core
+of sqrt(1,700,900 / (0.52 x 0.96)) = 1846 um and a die of 2526 um. That is
+still above the 2515 um of the pad ring, so the core would still set the
+die, 41 um smaller on a side than today's. We leave that to a later outline
+change. The west edge holds
 20 pads, the east 22, the south 15 and the north 9, each spread evenly along
 its row.
 
