@@ -346,8 +346,8 @@ work" came up in the runs after that.
        launch and capture clocks under OCV.
      - major
      - The accumulators are gated on ``coef_valid_q``, a register with no logic in front of
-       the gate, and lose their enable mux. Their path now has +0.33 ns at the slow corner in the
-       flow, and the chip's worst setup path is the host port's pad path.
+       the gate, and lose their enable mux. Their path is still the chip's worst setup path in
+       sign-off, at +0.459 ns against +0.209 ns in release 1.1.
      - sign-off slack check (run signoff 7)
    * - G6
      - Found in the work. A reset that is low from time zero has no falling edge, so in

@@ -110,28 +110,28 @@ Supply current
 --------------
 
 The peak workload is a meteor shower with a trail open on all 32 channels.
-On the final layout it draws 77.5 mW at the typical corner (run signoff_3).
-Of that, 71.7 mW is drawn by the cells and macros of the core grid, and 5.7 mW
-by the pads, almost all of it the switching of the 10 pF board loads at
-3.3 V. The IR-drop and current-density limits of the specification apply at
-1.25 times the workload, so we give the current at that level too.
+On the final layout of release 1.2 it draws 54.8 mW at the typical corner
+(run signoff_8). Of that, 49.1 mW is drawn by the cells and macros of the
+core grid, and 5.7 mW by the pads, almost all of it the switching of the
+10 pF board loads at 3.3 V. The IR-drop and current-density limits of the
+specification apply at 1.25 times the workload, so we give the current at
+that level too.
 
-Release 1.1 has the same layout, and its run (signoff_5) reads 79.5 mW, a
-drop of 0.46% on VDD and 52.0% of the DC limit in the worst segment. Its
-testbench drives an invalid word on the SRAM outputs inside the datasheet's
-undefined window, which adds transitions that the macros do not make, so we
-keep the figures of signoff_3 below and take the later ones as an upper
-bound.
+Release 1.1 drew 79.5 mW on the same workload (run signoff_5). Clock gating
+took 24.8 mW off the core grid and nothing off the pads. The testbench drives
+an invalid word on the SRAM outputs inside the datasheet's undefined window,
+which adds transitions that the macros do not make, so the figures below are
+an upper bound by a part of the 2 mW that this added in release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - At the workload (run signoff_3)
+     - At the workload (run signoff_8)
      - At 1.25 times the workload
    * - VDD, VSS (core grid)
-     - 59.8 mA
-     - 74.7 mA
+     - 40.9 mA
+     - 51.1 mA
    * - IOVDD, IOVSS (pads)
      - at most 1.7 mA
      - at most 2.2 mA
@@ -140,13 +140,13 @@ The pad figure counts all 5.7 mW on IOVDD. About 0.7 mW of it is the pads'
 internal power, part of which comes from VDD, so VDD carries up to 0.7 mA
 more at 1.25 times the workload. The run reports the drop of each rail, not
 the current of each pad. Shared evenly, a core supply pad carries about
-12.5 mA at 1.25 times the workload.
+8.5 mA at 1.25 times the workload.
 
-The static drop at the workload is 0.45% (5.4 mV) on VDD and 0.38% (4.6 mV) on
+The static drop at the workload is 0.33% (4.0 mV) on VDD and 0.28% (3.4 mV) on
 VSS, against the specification's 1.6% at the workload and 2% at 1.25 times
-(run signoff_3). The worst supply segment carries 50.0% of its DC limit at
+(run signoff_8). The worst supply segment carries 25.3% of its DC limit at
 1.25 times the workload (``make check-current`` on the currents of run
-signoff_3). These budgets cover the die alone, and the package and board
+signoff_8). These budgets cover the die alone, and the package and board
 drop come on top of them.
 
 The workload moves little data over the host port, so the pad figure is
@@ -158,8 +158,8 @@ the pad ring.
 Decoupling in the core
 ----------------------
 
-The workload's 77.5 mW (run signoff_3) is the power of 0.45 nF switched at
-1.2 V in every ``clk`` cycle, and 0.56 nF at 1.25 times the workload. The
+The workload's 54.8 mW (run signoff_8) is the power of 0.32 nF switched at
+1.2 V in every ``clk`` cycle, and 0.40 nF at 1.25 times the workload. The
 layout flow places the kit's decap cells in the free rows of the core before
 the remaining rows take plain fill, beginning where the static drop of VDD is
 worst.
@@ -171,11 +171,11 @@ worst.
      - Value
      - Run
    * - Capacitance switched per ``clk`` cycle at the workload
-     - 0.45 nF
-     - signoff_3
+     - 0.32 nF
+     - signoff_8
    * - Decap capacitance placed in the core
-     - 1000 pF in 29,999 cells
-     - layout 5, the layout of signoff_3
+     - 1000 pF in 29,456 cells
+     - layout 7, the layout of signoff_8
 
 Package and board decoupling are chosen by the board team from the currents
 above.

@@ -14,7 +14,7 @@ Finished packets go to the host over a byte-wide port, which also carries
 register access.
 
 We build it as one flat level, ``asmara_mbrx``, in IHP SG13G2 with a 66-pad
-ring, nine SRAM macros and about 52,000 standard cells at 120 MHz. The pads,
+ring, nine SRAM macros and about 42,000 standard cells at 120 MHz. The pads,
 the boundary-scan cells and the core share one database, because the port
 budgets run from the pads to the core registers and a design of this size
 needs no partition for run time. What is seen at the pins and registers is
@@ -1297,6 +1297,9 @@ a reason from a report, a review or a failing test.
 Results
 =======
 
+Release 1.2 figures, from its sign-off run on commit e917025 (run record signoff 8), with
+release 1.1's (run record signoff 5) where they differ.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 16 30 30
@@ -1307,21 +1310,16 @@ Results
      - Run
    * - Standard cells
      - about 32,000 (an estimate, corrected in "Size and LANES")
-     - 51,941
-     - synthesis, slow corner (run record signoff 5)
+     - 41,754 (1.1: 51,941)
+     - synthesis, slow corner
    * - Die
      - core or pads
-     - 2567 um, set by the core
+     - 2567 um, set by the core at RTL freeze
      - floorplan
    * - Utilisation
-     - 52%
-     - 52.0% placed
-     - floorplan check in CI, layout 5
-   * - ``clk_core`` setup WNS
-     - 0 ns or more
-     - +0.45 ns after setup repair, -2.67 ns before
-     - first placement of the flow through global placement, ideal clocks,
-       slow corner
+     - 52% at RTL freeze
+     - 49.8% placed (1.1: 52.0%), floor 48.5%
+     - floorplan check in CI, layout 7
    * - Scan
      - 8 chains
      - 7,763 flops in 8 chains
@@ -1332,22 +1330,26 @@ Results
      - correlator unit test against the model
    * - Setup and hold after routing
      - 0 ns or more in every mode and corner
-     - setup +0.209 ns, hold +0.130 ns
+     - setup +0.459 ns, hold +0.109 ns (1.1: +0.209 ns, +0.130 ns)
      - sign-off slack check on the final layout, extracted, slow, typical
-       and fast corners (run record signoff 5)
+       and fast corners
    * - Throughput
      - 29,970 ksps, no drop
      - 30,001 ksps, 0 dropped
      - testbench workload run
+   * - Workload power
+     - at most 63.6 mW, 20% below release 1.1
+     - 54.77 mW (1.1: 79.54 mW)
+     - sign-off power check, typical corner
 
 The slack includes paths at the SRAM pins, whose timing is an estimate from
-the macros' abstract views. On the final layout the workload draws 79.5 mW,
-the static drop is 0.46% of the supply against the 1.6% budget, and the worst
-supply segment carries 52.0% of its DC limit at 1.25 times the workload (run
-record signoff 5). These figures include transitions that the bench's macro
-model adds in the read data's invalid window, so they are high by a part of
-the 2 mW that they rose from release 1.0. The SRAM share of power rests on the macros' abstract
-views and is an estimate. DRC and LVS pass, every density window included.
+the macros' abstract views. On the final layout the static drop is 0.33% of
+the supply against the 1.6% budget, and the worst supply segment carries
+25.3% of its DC limit at 1.25 times the workload. These figures include
+transitions that the bench's macro model adds in the read data's invalid
+window, so they are high by a part of the 2 mW that release 1.1 rose from
+release 1.0. The SRAM share of power rests on the macros' abstract views and
+is an estimate. DRC and LVS pass, every density window included.
 
 The demodulator was measured in its own unit testbench with its own trail
 generator, 16 trails per point and a 3 dB fade:

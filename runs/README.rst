@@ -135,3 +135,31 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 995,178 cells without the macros
      - ``signoff_5.rst``
+   * - signoff 6 (first clock-gated layout, layout 6, commit 20bd648)
+     - sign-off, every check; failed rtl, exceptions and record, DRC and LVS started before the
+       GDS was written
+     - +0.608 (extracted)
+     - 0.00
+     - +0.112 (every mode, fast)
+     - none after detailed routing
+     - DRC clean and LVS clean on a rerun of those two checks
+     - 928,588 cells without the macros; 53.98 mW
+     - ``signoff_6.rst``
+   * - signoff 7 (gated layout 7, commit 662f871, ``--record``)
+     - sign-off, every check: SIGNOFF PASS without the release bars
+     - +0.459 (extracted)
+     - 0.00
+     - +0.109 (every mode, fast)
+     - 283 congested regions at global route, none after detailed routing
+     - DRC clean, every density window met; LVS clean
+     - 925,890 cells without the macros; 54.77 mW
+     - ``signoff_7.rst``
+   * - signoff 8 (release 1.2, whole run with the release bars, commit e917025, layout 7)
+     - sign-off, every check: SIGNOFF PASS
+     - +0.459 (extracted)
+     - 0.00
+     - +0.109 (every mode, fast)
+     - 283 congested regions at global route, none after detailed routing
+     - DRC clean, every density window met; LVS clean
+     - 925,892 cells without the macros; 54.77 mW
+     - ``signoff_8.rst``
