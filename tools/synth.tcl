@@ -19,9 +19,11 @@ set_flatten_separator /
 
 # RULES
 # Registers keep their names and polarity, so that the layout's netlist can be proved against the RTL.
+# Registers that are constant, unread or equal to another from reset on go, as the policy allows,
+# except the Gray pointers of the sample FIFO: each bit is the source of a crossing, and the top bit
+# would otherwise join the binary pointer's.
 set_design_rules -same_polarity
-set_register_policy keep
-set_keep_registers
+set_register_policy -also tools/crossing_registers.txt keep
 
 # A second run keeps every module, optimised across its borders, only to count cells by unit.
 set by_unit [expr {[lindex $argv 0] eq "units"}]
