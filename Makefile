@@ -29,7 +29,8 @@ SIGNOFF_CONFIG := signoff/asmara_mbrx.toml
 PYTHON ?= python3
 
 .DEFAULT_GOAL := ci-flow
-.PHONY: synth floorplan place cts route eco layout picture equivalence early check-floorplan check-floorplan-fails ci-flow FORCE
+.PHONY: synth floorplan place cts route eco layout picture equivalence early check-floorplan check-floorplan-fails \
+  check-sources check-sources-fails area-classes ci-flow FORCE
 
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the content of its inputs changes, so dates alone never
@@ -38,7 +39,7 @@ stamp = mkdir -p $(@D) && sha256sum $(1) | sed 's|  .*/|  |' | sha256sum > $@.ne
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.stamp: FORCE
-	@$(call stamp,$(RTL) $(SDC) flow/settings/platform.mk tools/tools.mk tools/synth.tcl)
+	@$(call stamp,$(RTL) $(SDC) flow/settings/platform.mk tools/tools.mk tools/synth.tcl tools/crossing_registers.txt)
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 	@$(call stamp,$< $(BUILD)/synth_cells.rpt $(FLOW_SDC) constraints/clocks.sdc $(SETTINGS) \
@@ -146,6 +147,24 @@ check-floorplan-fails: $(BUILD)/placed.def
 	$(FLOORPLAN_CHECK) $(BUILD)/broken.def > $(BUILD)/broken.log; test $$? -eq 1
 	grep -q 'is placed E, not R0 or MX' $(BUILD)/broken.log
 
+# The supply sources of the sign-off configuration must lie on the pad feed straps of the layout.
+SOURCES_CHECK = $(PYTHON) scripts/supply_sources.py --def $(BUILD)/placed.def --check
+
+check-sources: $(BUILD)/placed.def
+	$(SOURCES_CHECK) $(SIGNOFF_CONFIG)
+
+# The check must fail on a copy of the configuration with the first VDD source moved off its strap.
+check-sources-fails: $(BUILD)/placed.def
+	sed -E '0,/(sources\.VDD = \[\["TopMetal[12]", )[0-9.]+/s//\11.0/' $(SIGNOFF_CONFIG) > $(BUILD)/broken_sources.toml
+	$(SOURCES_CHECK) $(BUILD)/broken_sources.toml > $(BUILD)/broken_sources.log; test $$? -eq 1
+	grep -q 'lies on no feed strap of VDD' $(BUILD)/broken_sources.log
+
+# Cell area by class and unit at placement, after the tree, after routing and at the end.
+area-classes: $(BUILD)/final.def
+	$(PYTHON) scripts/area_classes.py --stage placed $(BUILD)/placed.def --stage cts $(BUILD)/cts.def \
+	  --stage routed $(BUILD)/routed.def --stage final $(BUILD)/final.def > $(BUILD)/area_classes.txt
+	head -13 $(BUILD)/area_classes.txt
+
 early: $(BUILD)/early.pass
 
 $(BUILD)/early.pass: $(BUILD)/early.stamp
@@ -160,7 +179,7 @@ $(BUILD)/equivalence.pass: $(BUILD)/equivalence.stamp
 	$(EQUIV_RECIPE)
 	touch $@
 
-ci-flow: check-floorplan check-floorplan-fails early equivalence
+ci-flow: check-floorplan check-floorplan-fails check-sources check-sources-fails early equivalence
 
 # SIGN-OFF
 # Layout to GDS with its ECO, every check of the sign-off command, then the own scripts on the
@@ -168,7 +187,7 @@ ci-flow: check-floorplan check-floorplan-fails early equivalence
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_ARGS ?=
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fails check-scan check-scan-fails check-reset-x check-reset-x-fails \
+SIGNOFF_SCRIPTS := check-floorplan check-floorplan-fails check-sources check-sources-fails area-classes check-scan check-scan-fails check-reset-x check-reset-x-fails \
   check-onset-latency check-onset-latency-fails check-corr check-corr-fails check-current check-current-fails \
   power-reports power-reports-fails
 

@@ -177,6 +177,7 @@ def main():
                 break
 
     # UTILISATION
+    # Usable area is the core that the rows span, less the keep-out box as drawn.
     cell_area = 0.0
     for component in design["components"].values():
         master = component["master"]
@@ -187,11 +188,11 @@ def main():
         elif master.startswith("RM_IHPSG13"):
             width, height = sizes[master]
             cell_area += width * height
-    usable = (core_width / dbu) ** 2 - (keepout_side / dbu) ** 2
+    keepout_area = (keepout[2] - keepout[0]) * (keepout[3] - keepout[1]) if keepout else 0
+    usable = ((core[2] - core[0]) * (core[3] - core[1]) - keepout_area) / dbu ** 2
     utilisation = 100.0 * cell_area / usable
     target = float(settings["CORE_UTILIZATION"])
-    ceiling = target + float(settings["UTILIZATION_GROWTH"])
-    check.expect(utilisation <= ceiling, f"utilisation {utilisation:.1f}% over the ceiling of {ceiling:.0f}%")
+    band = float(settings["UTILIZATION_BAND"])
     pads_per_edge = defaultdict(int)
     for name in design["components"]:
         if name.startswith("u_pad_"):
@@ -199,9 +200,11 @@ def main():
     most = max(pads_per_edge.values())
     pad_limited = (2 * (float(settings["IO_SEALRING_OFFSET"]) + float(settings["IO_BONDPAD_SIZE"]) + float(settings["IO_LENGTH"]))
                    + most * float(settings["IO_WIDTH"]) + (most + 1) * float(settings["IO_MIN_GAP"]))
-    floor = float(settings["UTILIZATION_FLOOR"])
     if (die[2] - die[0]) / dbu > math.ceil(pad_limited):
-        check.expect(utilisation >= floor, f"utilisation {utilisation:.1f}% under the floor of {floor:.1f}% on a core-limited die")
+        check.expect(target - band <= utilisation <= target + band,
+                     f"utilisation {utilisation:.2f}% outside {target - band:.0f}% to {target + band:.0f}% on a core-limited die")
+    else:
+        check.expect(utilisation <= target, f"utilisation {utilisation:.2f}% over {target:.0f}% on a pad-limited die")
 
     # PADS AND PINS
     for name, component in design["components"].items():
@@ -288,7 +291,7 @@ def main():
     stray = {layer for section, net, layer, points in design["wires"] if section == "NETS" and layer not in SIGNAL_LAYERS}
     check.expect(not stray, f"signal wires on {sorted(stray)}")
 
-    print(f"utilisation {utilisation:.1f}% of the core less the keep-out, die {(die[2] - die[0]) / dbu:.0f} um, "
+    print(f"utilisation {utilisation:.2f}% of the core less the keep-out, die {(die[2] - die[0]) / dbu:.0f} um, "
           f"{len(macros)} macros, {len(chained)} flops in {SCAN_CHAINS} chains")
     for failure in check.failures:
         print(f"FAIL {failure}")
