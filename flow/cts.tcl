@@ -26,6 +26,18 @@ foreach mode {func shift mbist} {
 }
 set_mode func
 
+# DIVIDER OUTPUT
+# The divider flop's output is also the host clock. Its other loads, the next scan flop among them,
+# see a flop clocked early, so they get a delay cell of their own before the tree is built. Behind
+# the tree they would hang on clock buffers that hold repair leaves alone.
+set divider_loads {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clocks/host_phase*/Q]] -filter "direction == input"] {
+  if {[get_full_name $pin] ne "u_core/u_clocks/u_host_clk_buf/u_buf/A"} {
+    lappend divider_loads $pin
+  }
+}
+insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $divider_loads -buffer_name divider_delay -net_name divider_data
+
 # TREE
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) -latency_as_skew
 
@@ -35,17 +47,6 @@ set ::clock_tree_built 1
 source flow/modes.tcl
 estimate_parasitics -placement
 report_scenes tree
-
-# DIVIDER OUTPUT
-# The divider flop's output is also the host clock, so hold repair leaves that net alone. Its other
-# loads, the next scan flop among them, see a flop clocked early and get a delay cell of their own.
-set divider_loads {}
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_core/u_clocks/host_phase*/Q]] -filter "direction == input"] {
-  if {[get_full_name $pin] ne "u_core/u_clocks/u_host_clk_buf/u_buf/A"} {
-    lappend divider_loads $pin
-  }
-}
-insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $divider_loads -buffer_name divider_delay -net_name divider_data
 
 # REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

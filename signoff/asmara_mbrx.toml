@@ -12,6 +12,11 @@ gds = "build/asmara_mbrx/final.gds"
 figure = "power_mw"
 max = 63.6
 
+# Die set by the pad ring once the constant and equal registers are gone (plan, "Die and core size")
+[[goal]]
+figure = "die_area_um2"
+max = 6325225
+
 # PAD RING VIEWS
 # The kit's cell views and those of its pads and bond pads
 [platform]
@@ -159,12 +164,13 @@ from = ["test_mode", "scan_en"]
 reason = "test controls, set before the clocks start and held"
 
 # SUPPLY
-# On the feed straps of the twelve core supply pads, on the die of 2567 um
+# The middle of each core supply pad's feed strap, on the die of 2515 um, as scripts/supply_sources.py
+# prints them from the placed design
 [power]
-sources.VDD = [["TopMetal2", 305.0, 1235.0], ["TopMetal2", 2262.0, 2116.0], ["TopMetal2", 427.0, 2262.0],
-               ["TopMetal2", 1926.0, 2262.0], ["TopMetal2", 384.0, 305.0], ["TopMetal2", 2054.0, 305.0]]
-sources.VSS = [["TopMetal2", 318.0, 1334.0], ["TopMetal2", 2248.0, 2203.0], ["TopMetal1", 629.0, 2248.0],
-               ["TopMetal1", 2140.0, 2248.0], ["TopMetal1", 509.0, 318.0], ["TopMetal1", 2183.0, 318.0]]
+sources.VDD = [["TopMetal2", 305.4, 1204.0], ["TopMetal2", 383.0, 305.4], ["TopMetal2", 424.0, 2209.0],
+               ["TopMetal2", 1880.0, 2209.0], ["TopMetal2", 2008.0, 305.4], ["TopMetal2", 2209.7, 2063.0]]
+sources.VSS = [["TopMetal2", 318.7, 1292.0], ["TopMetal1", 528.0, 318.6], ["TopMetal1", 648.0, 2195.8],
+               ["TopMetal1", 2088.0, 2195.8], ["TopMetal1", 2148.0, 318.6], ["TopMetal2", 2196.4, 2148.0]]
 
 # SCAN
 [[inserted]]

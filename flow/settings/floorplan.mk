@@ -1,10 +1,9 @@
 # DIE AND CORE
-# Fixed at RTL freeze. The plan derives the die from 52% utilization of the core on the grown cell area.
-export DIE_SIZE = 2567
+# The plan derives the die from the pad ring and from 52% utilization of the core on the placed area.
+export DIE_SIZE = 2515
 export CORE_UTILIZATION = 52
-# Clock gating took the enable muxes out on the same die, so the placed design fills 49.7% of it.
-# The floorplan check's lower bound follows that area, with a point and a bit of margin.
-export UTILIZATION_FLOOR = 48.5
+# A core-limited die holds the placed design within a point of the target, a pad-limited one under it.
+export UTILIZATION_BAND = 1
 export KEEPOUT_SHARE = 0.2
 
 # PAD RING

@@ -1,7 +1,6 @@
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export PLACE_SEED = 1
-export UTILIZATION_GROWTH = 10
 
 # SCAN
 export SCAN_CHAINS = 8
