@@ -48,6 +48,36 @@ source flow/modes.tcl
 estimate_parasitics -placement
 report_scenes tree
 
+# DIVIDER ADVANCE TRIM
+# The tree builder realises the divider flop's advance loosely (0.81 ns in release 1.2, 1.48 ns in
+# layout 11 for a setting of 1.2 ns), while sign-off holds every port register within 1.2 ns of
+# the mean arrival. Buffers go in front of the flop's clock pin until its advance at the slow
+# corner is at most the setting less a margin for the routed wires.
+proc divider_advance {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+  if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no clk_core arrival at [get_full_name $pin]"
+  }
+  return [expr {[mean_clock_arrival clk_core slow] - $early}]
+}
+set divider_clock [get_pins u_core/u_clocks/host_phase*/CLK]
+foreach mode {func shift mbist} {
+  set_mode $mode
+  unset_clock_latency $divider_clock
+}
+set_mode func
+set advance_limit [expr {$::env(DIVIDER_CLOCK_ADVANCE) - $::env(DIVIDER_ADVANCE_MARGIN)}]
+set trims 0
+while {[divider_advance $divider_clock] > $advance_limit} {
+  if {[incr trims] > 12} {
+    error "the divider flop is still clocked [divider_advance $divider_clock] ns ahead"
+  }
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $divider_clock -buffer_name divider_clock_delay -net_name divider_clock
+  estimate_parasitics -placement
+}
+set_dont_touch [get_cells -quiet divider_clock_delay*]
+puts [format "tree divider advance %.3f ns with %d buffers in front of its clock pin" [divider_advance $divider_clock] $trims]
+
 # REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

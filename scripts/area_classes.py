@@ -38,7 +38,7 @@ def class_of(name, master):
     if not re.match(r"sg13g2_(buf|inv|dlygate)", master):
         return "logic"
     leaf = name.rsplit("/", 1)[-1]
-    if leaf.startswith(("clkbuf", "clkload", "clkinv")):
+    if leaf.startswith(("clkbuf", "clkload", "clkinv", "divider_clock_delay")):
         return "clock tree buffers and inverters"
     if leaf.startswith("hold") or master.startswith("sg13g2_dlygate"):
         return "hold cells"
