@@ -377,3 +377,101 @@ work" came up in the runs after that.
      - minor
      - The two lines are removed.
      - sign-off exceptions check
+
+Release 1.3: cell area and the die at the specification's rule
+==============================================================
+
+Recovering cell area and setting the die again by the specification's rule was reviewed against
+the requirements, the plan and the released scripts before the change. The cases marked "found in
+the work" came up in the runs after that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The sign-off configuration's twelve IR feed points are typed coordinates of the 2567 um
+       die. On a smaller die the pads and straps move, and sources left behind fall off their
+       nets, the four that feed around the keep-out among them.
+     - blocker
+     - The sources are the middles of the new floorplan's feed straps, printed by
+       ``scripts/supply_sources.py``. In CI the same script fails when a source lies on no strap
+       of its net and layer. On the 2515 um floorplan 11 of the 12 old sources fail it.
+     - ``make check-sources`` and ``check-sources-fails`` in CI, sign-off ir check with twelve
+       feeds (run signoff 10)
+   * - D2
+     - Only the area at placement moves the die. Tree buffers, repair after the tree and the ECO
+       rounds do not, and a driver downsized at placement comes back in the later repair.
+     - major
+     - The recovery is taken in synthesis: the constant, unread and equal registers that only
+       ``set_keep_registers`` kept. Placed and final area are recorded by class. The flops and
+       logic fall by 29,000 um2 at both stages. The final area falls by 19,412 um2 against
+       29,645 um2 placed, because layout 12's tree is 0.35 ns deeper and its hold cells grew by
+       6,700 um2 (D9).
+     - area table of ``runs/layout_12.rst``
+   * - D3
+     - Buffers on paths with wide setup slack are mostly hold delay cells, which the placement
+       stage, timing only the slow corner, cannot judge.
+     - major
+     - No delay or hold cell is removed. The recovery takes registers only.
+     - sign-off hold at the fast corner in every mode (run signoff 10)
+   * - D4
+     - The rule's core snaps to the site and row grid and the keep-out rounds out, so a die from
+       the plain formula can fill just over 52%.
+     - minor
+     - The plan derives the die on the snapped core and the rounded keep-out, the die goal is
+       2515 um squared, and the floorplan check takes the usable area from the DEF's rows and
+       keep-out box.
+     - CI floorplan check on layouts 11 and 12 (51.82%)
+   * - D5
+     - The combiner band below the keep-out and the open area above state macro 2 take the whole
+       change of the core height, and the band falls from 224 to 179 um.
+     - major
+     - The congestion of both is read at global route. The combiner band has no congested
+       region. The open area above state macro 2 has 82 (11 in layout 7), at most 7 tracks over,
+       and detailed routing ends with no marker.
+     - global route and detailed route of layout 12
+   * - D6
+     - Found in the work. Without ``set_keep_registers`` the top bit of each FIFO Gray pointer
+       equals the binary pointer's and joins it, so the synchroniser would sample a register
+       that the crossing list does not name.
+     - major
+     - The eight Gray pointer bits are kept by the synthesis register policy's list.
+     - sign-off crossings check (runs signoff 9 and 10)
+   * - D7
+     - Found in the work. The nine SRAM wrappers' BIST register stages are equal from reset on,
+       so synthesis joins them into one stage that drives all nine macros across the die.
+     - minor
+     - Accepted: the shared stage meets the cycle in the mbist mode. Each wrapper keeps its own
+       compare and fail flags, and the plan says so.
+     - sign-off slack in the mbist mode, gate-level BIST run (run signoff 10)
+   * - D8
+     - Found in the work. In layout 10 the tree builder buffered the divider flop's data loads as
+       part of the host clock, so hold repair left the next scan flop at -0.44 ns at the slow
+       corner.
+     - major
+     - The divider's data loads get their delay cell before the tree is built.
+     - layouts 11 and 12 (hold +0.106 ns after the tree), sign-off hold
+   * - D9
+     - Found in the work. The tree builder realises the divider's 1.2 ns advance by deepening
+       the core trunk. In layout 11 the divider flop stood 1.42 ns ahead of the mean in shift
+       mode, over the sign-off limit of 1.2 ns on skew at port registers (run signoff 9), and the
+       hold cells grew.
+     - major
+     - After the tree the divider's latency is unset and buffers go in front of its clock pin
+       until its advance is at most 1.05 ns (0.977 ns, five buffers). The deeper trunk and its
+       extra hold cells stay, and are listed.
+     - sign-off clocks check (failed in run signoff 9, run signoff 10), ``runs/layout_12.rst``
+   * - D10
+     - Found in the work. The placement stage's timing-driven repair adds 52,897 um2 of buffers
+       (GPL-1013), which looked like waste.
+     - minor
+     - None. Without it (placement 2, on layout 6's netlist) the repair after placement added
+       6,024 buffers and the placed area rose by 2,009 um2: the buffers serve the Liberty fanout
+       limit of 8.
+     - placement 2

@@ -3,7 +3,7 @@ asmara-mbrx integration notes
 =============================
 
 asmara-mbrx is a 32-channel meteor-burst telemetry receiver in IHP SG13G2 on a
-square die of 2567 um with a 66-pad ring. It takes time-multiplexed I/Q
+square die of 2515 um with a 66-pad ring. It takes time-multiplexed I/Q
 samples from a down-converter on the west edge and exchanges bytes with a
 host on the east edge. These notes give what the board, the package and the
 test floor must provide. Pins, port timing, resets and registers are
@@ -399,11 +399,11 @@ and the chip-level metal fill keeps 3 um away from it.
    * - Corner
      - Die coordinates (um)
    * - lower left
-     - (1849.44, 1848.42)
+     - (1807.68, 1803.06)
    * - upper right, the core's northeast corner
-     - (2226.72, 2226.42)
+     - (2174.88, 2173.50)
    * - size
-     - 377.28 x 378.00
+     - 367.20 x 370.44
 
 Four core supply pads face the keep-out: ``u_pad_vdd_north2`` and
 ``u_pad_vss_north2`` on the north edge, and ``u_pad_vdd_east1`` and

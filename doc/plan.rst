@@ -571,6 +571,13 @@ the two domains are timed and not synchronised. A path from ``clk_core`` into
 repairs the few that fall short. The EXTEST select of ``host_clk`` is a clock
 mux cell, because the pin carries a clock.
 
+The tree clocks the divider flop about 1.2 ns ahead of the core registers, so
+that the host registers sit nearer the core registers and fewer core-to-host
+paths need hold delay. The divider flop is also a port register, which
+sign-off holds within 1.2 ns of the mean arrival. The tree builder realises
+the advance loosely, so after the tree the flow puts buffers in front of the
+flop's clock pin until its advance is at most 1.05 ns at the slow corner.
+
 Samples cross from ``clk_smp`` through the FIFO, with a 2-flop synchroniser
 (``sync_2ff``) on each Gray pointer bit. The BIST select and start levels
 cross from ``clk_tck`` into ``clk_core`` through ``sync_2ff``, and the BIST
@@ -832,8 +839,11 @@ BIST is selected from the TAP and runs March C- over all addresses of the
 nine macros in parallel, at 120 MHz. While it is selected the functional
 domains are held in reset and both memory enables of each macro are low.
 ``A_BIST_EN`` comes from a ``clk_core`` register with idle cycles on each
-side of each change, as the SRAM datasheet requires. Each wrapper holds the
-local register stage and compares its read data. Leaving BIST stops the march, drops ``A_BIST_EN``, releases the functional
+side of each change, as the SRAM datasheet requires. The wrappers' local register
+stages are equal from reset on, so synthesis joins them into one stage that
+reaches all nine macros within the cycle (slack in the mbist mode in the run
+records). Each wrapper still compares its own read data and keeps its own fail
+flags. Leaving BIST stops the march, drops ``A_BIST_EN``, releases the functional
 reset and starts the init pass, because the macros then hold march patterns.
 The sequence, its cycle counts and the status bits are in the interface
 specification.
@@ -855,16 +865,78 @@ their offsets the pad-limited die is
 22 x 80 + 23 x 5 + 2 x (70 + 70 + 180) = 2515 um.
 
 We count utilisation as macro and cell area over the core area outside the
-keep-out, which is a square of a fifth of the core side, 4% of the core. The
-synthesis gives 792,813 um2 of cells, and the macros cover 824,595 um2. The
-scan swap and setup repair add a fifth to the cell area before the
-utilisation is measured at placement (949,450 um2 in run layout 2), so the
-core is sized on 1.2 times the synthesized area. At the specification's 52%
-it needs a side of
-sqrt((1.2 x 792,813 + 824,595) / (0.52 x 0.96)) = 1886 um, a die of 2567 um.
-That is larger than the pad ring needs, so the core sets the die. Since RTL
-freeze the die is a fixed setting of the floorplan (``DIE_SIZE``), and the
-floorplan stage only checks that the pads still fit.
+keep-out, which is a square of a fifth of the core side, 4% of the core. Only
+the area at placement counts, before the clock tree, the repair behind it and
+the ECO rounds, so that is where area is recovered.
+
+Release 1.1 sized the core on the first synthesis: 792,813 um2 of cells and
+824,595 um2 of macros, with a fifth added for scan and setup repair, gave
+sqrt((1.2 x 792,813 + 824,595) / (0.52 x 0.96)) = 1886 um of core and a die of
+2567 um. Clock gating in release 1.2 took the enable muxes out, and the placed
+design then filled 49.8% of that core.
+
+Release 1.3 first took out the registers that synthesis had kept only because
+it was told to keep every register: 45 bits that are constant from any state,
+51 that are constant or unread, and 257 that equal another bit from reset on
+(the synthesis register report). The eight Gray pointer bits of the sample
+FIFO stay, since each is the source of a crossing. The placed cells fell from
+877,589 to 847,944 um2 (layout 12 against layout 7), so the macros and cells
+cover 1,672,539 um2. The table gives the die that the rule yields with the
+core snapped to the site and row grid (0.48 x 3.78 um) and the keep-out
+rounded out to whole sites and rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die (um)
+     - Core (um)
+     - Keep-out (um)
+     - Usable area (um2)
+     - Release 1.2 area
+     - Release 1.3 area
+   * - 2515
+     - 1834.56 x 1833.30
+     - 367.20 x 370.44
+     - 3,227,273
+     - 52.74%
+     - 51.83%
+   * - 2526
+     - 1845.60 x 1844.64
+     - 369.60 x 370.44
+     - 3,267,553
+     - 52.09%
+     - 51.19%
+   * - 2528
+     - 1847.52 x 1844.64
+     - 369.60 x 370.44
+     - 3,271,095
+     - 52.04%
+     - 51.13%
+   * - 2529
+     - 1848.48 x 1848.42
+     - 370.08 x 370.44
+     - 3,279,675
+     - 51.90%
+     - 51.00%
+   * - 2567
+     - 1886.40 x 1886.22
+     - 377.28 x 378.00
+     - 3,415,554
+     - 49.84%
+     - 48.97%
+
+On release 1.2's area (1,702,184 um2 with the macros in layout 7) the
+first die at or under 52% would have been 2529 um.
+On release 1.3's area the pad ring's 2515 um already holds the design at
+51.83%, so the pad ring sets the die and the core is no longer the limit. The
+die is the setting ``DIE_SIZE`` = 2515, and the sign-off configuration holds
+it with a goal of at most 2515 x 2515 um2 of die area. The locked outline goal
+of 6,589,500 um2 is a ceiling that the smaller die meets, not the die itself.
+
+The floorplan check takes the usable area from the rows and the keep-out box
+of the placed DEF. On a core-limited die it holds the placed utilisation
+between 51% and 53%, and on a pad-limited die at 52% or under. Release 1.2's
+placement fails it at 49.83%.
 
 .. list-table::
    :header-rows: 1
@@ -873,31 +945,17 @@ floorplan stage only checks that the pads still fit.
      - Size (um)
      - Lower-left corner (um)
    * - Die
-     - 2567 x 2567
+     - 2515 x 2515
      - (0, 0)
    * - Core
-     - 1886.40 x 1886.22
+     - 1834.56 x 1833.30
      - (340.32, 340.20)
    * - Keep-out
-     - 377.28 x 378.00
-     - (1849.44, 1848.42)
+     - 367.20 x 370.44
+     - (1807.68, 1803.06)
 
-The core edge is snapped to the site grid, and the keep-out is a fifth of the
-core width rounded out to whole sites and rows. The floorplan check measured
-52.0% at placement on release 1.1 (layout 3).
-
-Clock gating in release 1.2 took the enable muxes out, and the placed design
-now fills 49.8% of the same core (layout 7, 1,700,900 um2 with the macros).
-The die stays, because the outline goal of the sign-off limits holds it, so
-the floorplan check's lower bound on a core-limited die is a setting of its
-own, ``UTILIZATION_FLOOR`` = 48.5%, a point and a bit below the measured
-figure. The specification's rule applied to release 1.2's area gives a core
-of sqrt(1,700,900 / (0.52 x 0.96)) = 1846 um and a die of 2526 um. That is
-still above the 2515 um of the pad ring, so the core would still set the
-die, 41 um smaller on a side than today's. We leave that to a later outline
-change. The west edge holds
-20 pads, the east 22, the south 15 and the north 9, each spread evenly along
-its row.
+The west edge holds 20 pads, the east 22, the south 15 and the north 9, each
+spread evenly along its row.
 
 The keep-out holds no cell, fill, stripe or signal wire, with obstructions on
 every metal layer. It is reserved for the next revision's process monitor and
@@ -938,11 +996,11 @@ edge.
      - R0
      - demodulator band
    * - fragment 0
-     - (1402.56, 1198.26)
+     - (1350.72, 1198.26)
      - MX
      - combiner band
    * - fragment 1
-     - (1402.56, 1614.06)
+     - (1350.72, 1568.70)
      - R0
      - combiner band
 
@@ -956,10 +1014,12 @@ edge.
   the estimator and the demodulator. With a 40 um gap the band's buses
   overflowed there and the router left 1,783 markers (run record layout 1).
 - The demodulator band between the state macros is 200 um high. The
-  estimator and demodulator fill it and the open area above state macro 2.
-- The combiner band between the fragment macros is 224 um high, which is
-  what remains below the keep-out with a 43 um channel. The host port sits
-  at the east pads.
+  estimator and demodulator fill it and the open area above state macro 2,
+  which reaches the core's north edge 911 um higher (964 um in release 1.2).
+- The combiner band between the fragment macros is 179 um high, which is
+  what remains below the keep-out with a 43 um channel (224 um on the 2567 um
+  die of release 1.2). The fragment macros stand 40 um from the east core
+  edge. The host port sits at the east pads.
 
 The correlator and demodulator band heights are settings of the floorplan,
 rounded up to whole rows. With 5 or 6 history macros a third row would face a
@@ -977,7 +1037,8 @@ macros and 6.45 to 6.75 ns for the 512x64. Each macro is clocked about
 512x64 macro and 3.23 ns for the others. The macros' input hold is 1.0 to
 1.06 ns at the slow corner, and the early clock covers 0.8 ns of it. Hold
 padding covers the rest where the wire does not. The BIST controller reaches
-each macro through the wrapper's register stage.
+each macro through one register stage, shared by the nine wrappers since
+release 1.3.
 
 Routing layers
 --------------
@@ -1116,6 +1177,13 @@ steps down to its own ring through TopVia2 cuts. Each strap keeps 5 um from
 the other rail's stripes, which run on past the inner ring, and the stripes
 are centred on the core so that none runs within 15 um of the ring. The drop
 and current figures of the routed design are in the results below.
+
+The sign-off IR check feeds the grid at the middle of each of the twelve
+straps. These points are typed coordinates in the sign-off configuration, so
+they move with the die: ``scripts/supply_sources.py`` prints them from the
+placed design, and in CI it fails when a point lies on no strap of its net and
+layer. On the 2515 um die 11 of the 12 points of the 2567 um die missed their
+straps.
 
 Decoupling
 ----------
@@ -1293,6 +1361,11 @@ square and the core 1886.40 x 1886.22 um, the size at which the macros and the
 cells after scan and setup repair fill 52% of the core outside the keep-out,
 and the floorplan check measures 52.0% at placement. A later RTL change needs
 a reason from a report, a review or a failing test.
+
+Release 1.3 leaves the RTL as release 1.2 froze it. Synthesis now drops the
+constant, unread and equal registers, and the die follows the specification's
+rule again on the placed area, which the pad ring now sets at 2515 um (see
+"Die and core size").
 
 Results
 =======

@@ -163,3 +163,66 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 925,892 cells without the macros; 54.77 mW
      - ``signoff_8.rst``
+   * - placement 2 (layout 6's netlist, no repair kept from timing-driven placement)
+     - placement, setup repair
+     - +0.840 (ideal)
+     - 0.00
+     - not timed
+     - not run
+     - not run
+     - 876,025 placed cells (874,016 with the repair kept)
+     - ``layout_12.rst``
+   * - layout 8 (constant, unread and equal registers dropped, 2515 um die)
+     - routed, ECO, GDS
+     - +0.274
+     - 0.00
+     - +0.108 (fast)
+     - not counted
+     - 0 router markers
+     - 846,581 placed cells, 897,028 final; 51.78%
+     - ``layout_12.rst``
+   * - layout 9 (as layout 8 with the BIST stages and history addresses kept, 2567 um die)
+     - routed, before the ECO
+     - +0.017
+     - 0.00
+     - +0.081 (fast)
+     - not counted
+     - not counted
+     - 860,704 placed cells
+     - ``layout_12.rst``
+   * - layout 10 (as layout 8 with the FIFO Gray pointers kept)
+     - routed, ECO, GDS
+     - +0.113
+     - 0.00
+     - -0.439 (slow, one scan hop behind the divider flop)
+     - not counted
+     - 0 router markers
+     - not counted
+     - ``layout_12.rst``
+   * - layout 11 (commit 0635db0)
+     - routed, ECO, GDS
+     - +0.101
+     - 0.00
+     - +0.111 (fast)
+     - 1,395 congested regions at global route, none after detailed routing
+     - 0 router markers
+     - 847,944 placed cells, 904,544 final; 51.82%
+     - ``layout_12.rst``
+   * - signoff 9 (layout 11, ``--record``, stopped after the clocks check failed)
+     - sign-off, stopped at 39 minutes; failed clocks (skew at one port register in shift mode)
+     - not read
+     - not read
+     - not read
+     - 1,395 congested regions at global route, none after detailed routing
+     - LVS clean; DRC not finished
+     - 847,944 placed cells
+     - ``layout_12.rst``
+   * - layout 12 (release 1.3 layout, commit e73d6e9, divider advance trimmed)
+     - routed, ECO, GDS
+     - +0.115
+     - 0.00
+     - +0.114 (fast)
+     - 1,454 congested regions at global route, none after detailed routing
+     - 0 router markers
+     - 847,944 placed cells, 906,398 final; 51.82%
+     - ``layout_12.rst``
