@@ -226,3 +226,12 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - 0 router markers
      - 847,944 placed cells, 906,398 final; 51.82%
      - ``layout_12.rst``
+   * - signoff 10 (layout 12, commit e73d6e9, ``--record``)
+     - sign-off, every check: SIGNOFF PASS without the release bars
+     - +0.173 (extracted)
+     - 0.00
+     - +0.113 (every mode, fast)
+     - 1,454 congested regions at global route, none after detailed routing
+     - DRC clean, every density window met; LVS clean
+     - 906,480 cells without the macros; 54.02 mW
+     - ``signoff_10.rst``
