@@ -403,7 +403,7 @@ the work" came up in the runs after that.
        ``scripts/supply_sources.py``. In CI the same script fails when a source lies on no strap
        of its net and layer. On the 2515 um floorplan 11 of the 12 old sources fail it.
      - ``make check-sources`` and ``check-sources-fails`` in CI, sign-off ir check with twelve
-       feeds (run signoff 10)
+       feeds (runs signoff 10 and 11)
    * - D2
      - Only the area at placement moves the die. Tree buffers, repair after the tree and the ECO
        rounds do not, and a driver downsized at placement comes back in the later repair.
@@ -419,7 +419,7 @@ the work" came up in the runs after that.
        stage, timing only the slow corner, cannot judge.
      - major
      - No delay or hold cell is removed. The recovery takes registers only.
-     - sign-off hold at the fast corner in every mode (run signoff 10)
+     - sign-off hold at the fast corner in every mode (runs signoff 10 and 11)
    * - D4
      - The rule's core snaps to the site and row grid and the keep-out rounds out, so a die from
        the plain formula can fill just over 52%.
@@ -442,14 +442,14 @@ the work" came up in the runs after that.
        that the crossing list does not name.
      - major
      - The eight Gray pointer bits are kept by the synthesis register policy's list.
-     - sign-off crossings check (runs signoff 9 and 10)
+     - sign-off crossings check (runs signoff 9, 10 and 11)
    * - D7
      - Found in the work. The nine SRAM wrappers' BIST register stages are equal from reset on,
        so synthesis joins them into one stage that drives all nine macros across the die.
      - minor
      - Accepted: the shared stage meets the cycle in the mbist mode. Each wrapper keeps its own
        compare and fail flags, and the plan says so.
-     - sign-off slack in the mbist mode, gate-level BIST run (run signoff 10)
+     - sign-off slack in the mbist mode, gate-level BIST run (runs signoff 10 and 11)
    * - D8
      - Found in the work. In layout 10 the tree builder buffered the divider flop's data loads as
        part of the host clock, so hold repair left the next scan flop at -0.44 ns at the slow
@@ -466,7 +466,7 @@ the work" came up in the runs after that.
      - After the tree the divider's latency is unset and buffers go in front of its clock pin
        until its advance is at most 1.05 ns (0.977 ns, five buffers). The deeper trunk and its
        extra hold cells stay, and are listed.
-     - sign-off clocks check (failed in run signoff 9, run signoff 10), ``runs/layout_12.rst``
+     - sign-off clocks check (failed in run signoff 9, runs signoff 10 and 11), ``runs/layout_12.rst``
    * - D10
      - Found in the work. The placement stage's timing-driven repair adds 52,897 um2 of buffers
        (GPL-1013), which looked like waste.

@@ -235,3 +235,12 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 906,480 cells without the macros; 54.02 mW
      - ``signoff_10.rst``
+   * - signoff 11 (release 1.3, fresh clone of commit d1a81d0, ``--release``)
+     - sign-off, every check: SIGNOFF PASS with the release bars; layout 12 byte for byte
+     - +0.173 (extracted)
+     - 0.00
+     - +0.113 (every mode, fast)
+     - 1,454 congested regions at global route, none after detailed routing
+     - DRC clean, every density window met; LVS clean
+     - 906,480 cells without the macros; 54.02 mW
+     - ``signoff_11.rst``
