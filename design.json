@@ -99,15 +99,15 @@
       "+test=workload",
       "+test=single",
       "+test=host",
-      "+test=resets +verilator+rand+reset+2",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=resets_random +verilator+rand+reset+2 +verilator+seed+7 +start=core_first",
       "+test=tap",
       "+test=clocks",
       "+test=errors",
       "+test=stall",
       "+test=positions",
       "+test=restart",
-      "+test=resets_random +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets_random +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/plan.rst",

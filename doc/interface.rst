@@ -1000,8 +1000,8 @@ middle of a transfer too, and alone or together with the other.
    * - BIST controller and clock divider (``clk``)
      - ``rst_n``
      - ``host_clk`` stays low.
-     - The BIST status reads 0. ``host_clk`` starts about five ``clk`` cycles
-       after ``rst_n`` rises.
+     - The BIST status reads 0. The first rising edge of ``host_clk``
+       comes 4 to 7 ``clk`` cycles after ``rst_n`` rises.
    * - TAP and boundary scan (``jtag_tck``)
      - ``jtag_trst_n``
      - TMS and TDI are ignored, TDO is high impedance and the output pads are
