@@ -223,4 +223,9 @@ bench:
 CI_CHECKS := check-scan check-scan-fails check-reset-x check-reset-x-fails check-onset-latency check-onset-latency-fails \
   check-corr check-corr-fails check-pad-list check-pad-list-fails
 
-ci: model-test cases bench ci-flow $(CI_CHECKS)
+# The cases are remade first, because the bench reads them. The model tests, the bench check and
+# the flow with its scripts share nothing else, so they run side by side.
+CI_JOBS ?= 4
+
+ci: cases
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target model-test bench ci-flow $(CI_CHECKS)

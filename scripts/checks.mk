@@ -30,18 +30,18 @@ $(CHECKS)/models/sg13g2_stdcell.v: $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_s
 	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #0.1 (\2, /' $< > $@
 
 # SCAN SHIFT
-check-scan: $(CHECKS)/models/sg13g2_stdcell.v
+check-scan: $(CHECKS)/models/sg13g2_stdcell.v $(SCAN_NETLIST)
 	$(SCAN_CHECK) --out $(CHECKS)/scan $(SCAN_NETLIST)
 
 # The check must fail on a copy of the netlist whose first scan input is tied low.
-check-scan-fails: $(CHECKS)/models/sg13g2_stdcell.v
+check-scan-fails: $(CHECKS)/models/sg13g2_stdcell.v $(SCAN_NETLIST)
 	mkdir -p $(CHECKS)/scan_cut
 	sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(SCAN_NETLIST) > $(CHECKS)/scan_cut/netlist.v
 	$(SCAN_CHECK) --out $(CHECKS)/scan_cut $(CHECKS)/scan_cut/netlist.v > $(CHECKS)/scan_cut.log; test $$? -eq 1
 	grep -q 'has no driver after' $(CHECKS)/scan_cut.log
 
 # CONTROL OUTPUTS AFTER RESET
-check-reset-x: $(CHECKS)/models/sg13g2_stdcell.v
+check-reset-x: $(CHECKS)/models/sg13g2_stdcell.v $(RESET_NETLIST)
 	$(RESET_CHECK) --out $(CHECKS)/reset_x/rtl
 	$(RESET_CHECK) --out $(CHECKS)/reset_x/netlist --netlist $(RESET_NETLIST)
 
