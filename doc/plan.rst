@@ -474,6 +474,213 @@ The recommended next rate is BPSK below RATE_SNR1, QPSK from RATE_SNR1 and
 saturated to +15 and -16. For 8PSK the symbol is turned by 22.5 degrees, and
 ``b0`` comes from Im, ``b1`` from Re and ``b2`` from ``|Re| - |Im|``.
 
+Arithmetic
+----------
+
+The demodulator's arithmetic is exact, so that the bench can hold every
+loop-state field and soft value to the model bit for bit, symbol by symbol,
+from the initial state that the estimator writes. That state has mode 1,
+position 0, ``x[n-3]``, ``x[n-2]`` and ``x[n-1]`` set to phases 1, 2 and 3
+of the confirming word, the timing, amplitude, frequency and phase of
+section "Estimator", and zero in every other field. The field names below are
+those of the loop state in the interface specification, section "State
+words".
+
+Values are two's complement integers. On a signed value ``>>`` is an
+arithmetic shift, which rounds towards minus infinity, ``clamp(v, lo, hi)``
+saturates, and ``|v|`` is the magnitude. Every intermediate result is wide
+enough for its full range, so nothing wraps except where a formula says so.
+
+Samples and strobes
+~~~~~~~~~~~~~~~~~~~
+
+The demodulator takes a sample of channel ``c`` when ``trail_open[c]`` is set
+and the channel's word has a mode other than 0. It skips the sample, which
+then changes nothing, when a sample of the same channel was taken in one of
+the three slots before, which happens only when FIFO drops break the channel
+sequence. The updated word and the outputs of a sample are kept only when
+``trail_open[c]`` is still set three slots later. A taken sample ``d`` (I and
+Q, 8 bits each) is handled in this order:
+
+#. The sample is a strobe when ``timing < 512``. The symbol then lies between
+   ``x[n-2]`` and ``x[n-1]``, at the fraction ``mu = timing[8:4]`` in 1/32
+   sample.
+#. The history moves on: ``x[n-3] = x[n-2]``, ``x[n-2] = x[n-1]`` and
+   ``x[n-1] = d``.
+#. Without a strobe, ``timing = timing - 512`` and no other field changes.
+#. On a strobe, the symbol is interpolated from the old history and ``d``,
+   derotated and decided, and every field is updated as below from its value
+   before the sample. The timing update includes the move of the history.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Each component is interpolated alone. With ``a``, ``b`` and ``c`` the old
+``x[n-3]``, ``x[n-2]`` and ``x[n-1]``:
+
+- ``k2 = a - b - c + d`` and ``k1 = 3c - a - b - d`` are twice the parabola's
+  curvature and slope (11 bits).
+- ``p = (k2 * mu + (k1 << 5)) >> 3`` (14 bits, 1/8 LSB).
+- ``y = clamp((p * mu + (b << 8)) >> 7, -512, 511)`` (10 bits, half LSB),
+  written ``yI`` and ``yQ`` for the two components.
+
+Both shifts drop their low bits without rounding.
+
+Derotation
+~~~~~~~~~~
+
+The table angle is the phase rounded to 2^-8 cycle,
+``t = (phase[15:8] + phase[7]) mod 256``. In mode 2 with 8PSK it is turned by
+22.5 degrees, ``t = (t - 16) mod 256``, so that the decision lines lie on the
+axes and the diagonals. The table gives ``cos = round(255 cos(2 pi t / 256))``
+and ``sin = round(255 sin(2 pi t / 256))`` (9 bits). It holds a quarter wave
+of 65 values, ``round(255 sin(pi i / 128))``, folded by ``t[7:6]``, and none
+of its values lies within 0.01 of a rounding tie. The symbol is
+
+- ``I = clamp((yI * cos + yQ * sin + 128) >> 8, -512, 511)``,
+- ``Q = clamp((yQ * cos - yI * sin + 128) >> 8, -512, 511)``,
+
+both 10 bits in half LSB, rounded half up.
+
+Decisions and errors
+~~~~~~~~~~~~~~~~~~~~
+
+The scheme is BPSK in mode 1 and the modulation field in mode 2, and a
+scheme other than BPSK uses Q. The decisions are the signs ``sI = I < 0`` and ``sQ = Q < 0``,
+except that ``sI = 1`` for the second guard symbol (mode 1, position 0). With
+``mI = |I|``, ``mQ = |Q|``, ``w = mQ > mI``, ``L = max(mI, mQ)`` and
+``s = min(mI, mQ)``, the 8PSK octant follows from ``sI``, ``sQ`` and ``w``.
+The stored decision is ``{uses Q, sQ, 1, sI}``, and ``sQ`` is stored for BPSK
+as well. ``D(v, n)`` is ``-v`` for ``n = 1`` and ``v`` otherwise.
+
+The Mueller-Muller timing error uses the previous symbol ``(last_i,
+last_q)`` and decision ``{uQ', sQ', uI', sI'}``. It is 0 when ``uI' = 0``,
+which is the case for the second guard symbol, and otherwise
+
+``et = D(I, sI') + (uQ' ? D(Q, sQ') : 0) - D(last_i, sI) - (uses Q ? D(last_q, sQ) : 0)``.
+
+The phase error ``ep``, the projection ``r`` on the decided point and the
+lock limit ``g`` are 13 bits. ``ep`` and ``r`` are about ``A sin(e)`` and
+``A cos(e)`` for a symbol of magnitude ``A`` and phase error ``e``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Scheme
+     - ``ep``
+     - ``r``
+     - ``g``
+   * - BPSK
+     - ``D(Q, sI)``
+     - ``D(I, sI)``
+     - ``r``
+   * - QPSK
+     - ``f - (f >> 2)``, with ``f = mQ - mI`` when ``sI = sQ`` and
+       ``mI - mQ`` otherwise
+     - ``m - (m >> 2)``, with ``m = mI + mQ``
+     - ``(m >> 2) + (m >> 4)``
+   * - 8PSK
+     - ``D(f, sI ^ sQ ^ w)``, with
+       ``f = s - (s >> 4) - (L >> 2) - (L >> 3) - (L >> 7)``
+     - ``L - (L >> 4) + (s >> 2) + (s >> 3)``
+     - ``(L >> 3) + (L >> 4)``
+
+Both loop errors are divided by the amplitude rounded down to a power of
+two. With ``k = max(0, h - 2)``, where ``h`` is the index of the highest set
+bit of ``amplitude`` (``k = 0`` for an amplitude below 8), the 12-bit
+errors are
+``te = clamp(et << (9 - k), -2048, 2047)`` and
+``pe = clamp(ep << (9 - k), -2048, 2047)``.
+
+Loop updates
+~~~~~~~~~~~~
+
+Every update uses the fields as they were before the symbol. ``frequency``
+and ``timing_rate`` are signed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Field
+     - Value after the symbol
+   * - phase
+     - ``(phase + (frequency >> 2) + (pe >> 1) + (pe >> 2)) mod 2^16``
+   * - frequency
+     - ``clamp(frequency + (pe >> 4), -32768, 32767)``
+   * - timing rate
+     - ``clamp(timing_rate + (te >> 7), -2048, 2047)``
+   * - timing
+     - ``clamp(timing + 1536 + (timing_rate >> 4) + (te >> 3), 0, 4095)``,
+       a symbol of 2048 less the sample that the history moved
+   * - amplitude
+     - ``clamp(amplitude + ((4 r - amplitude) >> 4), 0, 4095)``
+   * - previous symbol and decision
+     - ``I``, ``Q`` and the stored decision
+   * - lock counter
+     - 7 stays 7. Otherwise it rises by one when ``ep > g`` or ``ep < -g``,
+       and else falls by one down to 0.
+   * - low-amplitude count
+     - 7 stays 7. Otherwise it rises by one when
+       ``amplitude >> 3 < END_LEVEL``, and else returns to 0.
+
+Header and payload
+~~~~~~~~~~~~~~~~~~
+
+In mode 1 the position rises by one. Every header symbol after the guard
+shifts its bit ``h = (I < 0)`` in at the bottom of the 32-bit quality field,
+``quality = ((quality << 1) | h) mod 2^32``. At position 24 the 24 bits
+``{quality[22:0], h}``, first received in bit 23, are checked as the
+interface specification gives the header. The header is good when the check
+matches, the modulation is not 3 and neither counter has reached 7 after
+this symbol.
+A good header sets mode 2, the modulation, ``position = 8 * fragment start``
+and ``quality = 0``. A failed header sets mode 0 and keeps the other updates,
+so the word shows position 25 and all 24 header bits.
+
+In mode 2 a symbol carries ``n`` positions (1, 2 and 3 for BPSK, QPSK and
+8PSK) from its old position on, and ``position = position + n`` (9 bits, at
+most 258). The signal sum (quality 31:16) adds ``|r| >> 1`` and the error sum
+(quality 15:0) adds ``|ep| >> 1``, each held at 65535. The trail ends with
+mode 0 when, after this symbol, the lock counter is 7 (cause 1), else the
+low-amplitude count is 7 (cause 0), else ``position + n >= 256`` (cause 3).
+
+Soft values and results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every strobe in mode 2, the symbol that ends the trail included, gives ``n``
+soft values ``clamp(v >> 3, -16, 15)`` (5 bits, positive for bit 0). ``b0``
+goes to the lowest position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme
+     - ``v`` of ``b0``
+     - ``v`` of ``b1``
+     - ``v`` of ``b2``
+   * - BPSK
+     - ``I``
+     -
+     -
+   * - QPSK
+     - ``I``
+     - ``Q``
+     -
+   * - 8PSK
+     - ``Q``
+     - ``I``
+     - ``mI - mQ``
+
+``hdr_valid`` comes with the symbol at header position 24 and carries the
+header fields even when it fails. ``end_valid`` carries the SNR and rate from
+the sums before the ending symbol, or 0 and BPSK after a failed header. The
+per-packet result holds ``position + n`` (25 after a failed header), the
+modulation field, a header pass bit that is 1 when the trail ended in mode 2,
+the cause (2 for a failed header), the rate and the SNR. One result waits for a free state-memory
+cycle, and a second trail end in that time is not recorded.
+
 Combiner
 ========
 
