@@ -35,16 +35,17 @@ Each case NAME has these files:
 - ``NAME.txt``: the trails, their parameters, what the bench must do besides
   playing the samples, and the model's prediction of onsets and floors.
 - ``corr.eval``: the correlator's evaluation records (corr only).
-- ``NAME.chk``: loop-state words that the bench reads with the sample clock
-  stopped (restart only). Each line is one hex word: the stream line after
-  which the clock stops (20 bits), the state word address (8 bits), the
-  16-bit slice (4 bits), the value and the mask of the bits checked (16 bits
-  each). A pause falls 16 lines after the word that completes the evaluation
-  concerned, so the core has that word and not the channel's next sample.
-  Slice 15 marks a step of an end watch, one pause after each of a channel's
-  samples around its trail's last symbol: once the trail has ended, its
-  per-packet SNR must follow from the sums read at the step before, and a
-  value of 1 marks the step by which it must have ended.
+- ``NAME.chk``: state words that the bench reads with the sample clock
+  stopped (restart and positions). Each line is one hex word: the stream
+  line after which the clock stops (20 bits), the state word address
+  (8 bits), the 16-bit slice (4 bits), the value and the mask of the bits
+  checked (16 bits each). In restart a pause falls 16 lines after the word
+  that completes the evaluation concerned, so the core has that word and not
+  the channel's next sample. Slice 15 marks a step of an end watch, one
+  pause after each of a channel's samples around its trail's last symbol:
+  once the trail has ended, its per-packet SNR must follow from the sums
+  read at the step before, and a value of 1 marks the step by which it must
+  have ended. The pauses of positions are given under "Symbol checks".
 
 Line 0 of a stream is channel 0. The expected packets do not depend on where
 the stream starts. The model's onsets and floors in ``NAME.txt`` and the records
@@ -71,6 +72,40 @@ Cases
 """
 
 README_TAIL = """
+Symbol checks
+-------------
+
+In the positions case the first trails of channels 5 (QPSK), 9 (8PSK) and 10
+(BPSK) are compared with the model at every symbol, from the opening that
+passes its header to the symbol that ends the trail. The model runs the
+demodulator bit for bit from the initial state that the estimator writes.
+The generator stops with an error when an earlier opening is abandoned less
+than four samples before its header end, or when an evaluation up to four
+samples after the final opening's header end could still restart it, since
+the design's latencies could then order the two events either way.
+
+A loop-state word shows a symbol from the sample that gave its strobe until
+the channel's next strobe. Each window is shortened by 4 lines at both ends,
+and the pauses are the fewest lines that fall into every window of the three
+channels, so one pause usually serves all of them. At a pause a channel is
+read only when one of its own windows holds the pause, and only in the
+slices whose loop fields differ from its last read. The interpolator history
+moves with every sample and is read only at a trail's first pause, which
+reads all 12 slices. The window of the ending symbol is cut short at the
+next evaluation that flags, because a candidate may then be stored in the
+idle word, and at that pause the per-packet result (address 32 + c, bits
+23:0) is read as well. The summary at the end of ``positions.txt`` gives each
+trail's samples, symbols, header, end and result.
+
+Soft values do not reach the ports. They are a function of the symbol's I
+and Q alone, which the bench compares at every symbol, and the model forms
+them by the rule of the plan. The bench holds them only through the
+packets, whose bits are the signs of the soft sums. The generator asserts
+that the checked trail's soft values decide the sent bit on every position
+that no other fragment of the packet carries, and ``positions.txt`` lists the
+positions where they do not, each of them covered by the second fragment. A
+soft value of the right sign and the wrong size is therefore not seen.
+
 Correlator records
 ------------------
 
@@ -111,11 +146,22 @@ def generate(case, folder):
         formats.write_eval(base + ".eval", cases.comparable_records(prediction))
     else:
         formats.write_pkt(base + ".pkt", case.packets)
+    description = cases.describe(case, prediction)
+    state_checks = []
     if case.check_starts:
-        formats.write_chk(base + ".chk", sorted(checks.state_checks(prediction, case.check_starts)
-                                                + checks.end_watches(case.end_watches, case.length)))
+        state_checks = checks.state_checks(prediction, case.check_starts) + checks.end_watches(case.end_watches,
+                                                                                                 case.length)
+    if case.symbol_channels:
+        trails = cases.symbol_trails(case, prediction, samples)
+        for _, trail, run, _ in trails:
+            cases.check_soft_bits(case, trail, run)
+        symbol_checks, pauses = checks.symbol_checks([(channel, run, windows) for channel, _, run, windows in trails])
+        state_checks += symbol_checks
+        description += "\n".join(cases.describe_symbols(trails, len(pauses))) + "\n"
+    if state_checks:
+        formats.write_chk(base + ".chk", sorted(state_checks))
     with open(base + ".txt", "w") as handle:
-        handle.write(cases.describe(case, prediction))
+        handle.write(description)
     return prediction
 
 

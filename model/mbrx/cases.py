@@ -2,14 +2,16 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from . import checks
 from . import probes as probe_windows
 from .channel import Scene, quantise
 from .correlator import FLOOR_RESET, Settings, correlate_channel, first_word_sample
 from .crc import packet_bits
+from .demod import Levels
 from .onset import Arrival, Receiver
 from .params import (
-    BPSK, CHANNELS, PACKET_POSITIONS, PSK8, QPSK, REG_FLOOR_SHIFT, REG_FRAC_SHIFT,
-    REG_THR_K, REG_THR_MIN, REGISTER_NAMES, SAMPLES_PER_SYMBOL, WINDOW_WORDS, preamble_symbols,
+    BPSK, CHANNELS, PACKET_POSITIONS, PSK8, QPSK, REG_END_LEVEL, REG_FLOOR_SHIFT, REG_FRAC_SHIFT, REG_RATE_SNR1,
+    REG_RATE_SNR2, REG_THR_K, REG_THR_MIN, REGISTER_NAMES, SAMPLES_PER_SYMBOL, WINDOW_WORDS, preamble_symbols,
 )
 from .trail import PAYLOAD_OFFSET, SPAN_SYMBOLS, Trail
 
@@ -41,6 +43,11 @@ def settings_for(registers):
     return settings
 
 
+def levels_for(registers):
+    values = {REG_END_LEVEL: "end_level", REG_RATE_SNR1: "rate_snr1", REG_RATE_SNR2: "rate_snr2"}
+    return Levels(**{values[address]: value for address, value in registers if address in values})
+
+
 @dataclass
 class Case:
     name: str
@@ -56,6 +63,7 @@ class Case:
     probes: list = field(default_factory=list)
     check_starts: dict = field(default_factory=dict)
     end_watches: list = field(default_factory=list)
+    symbol_channels: list = field(default_factory=list)
     rng: object = None
 
     def __post_init__(self):
@@ -65,6 +73,10 @@ class Case:
     @property
     def settings(self):
         return settings_for(self.registers)
+
+    @property
+    def levels(self):
+        return levels_for(self.registers)
 
     @property
     def trails(self):
@@ -236,6 +248,11 @@ def positions():
     case.expect(9, seq, packet)
     case.trail(10, int(runner.last_sample()) + 80, QPSK, victim, victim_seq, frag_start=12)
     case.expect(10, victim_seq, victim)
+
+    case.symbol_channels = [5, 9, 10]
+    case.notes.append("The first trails of channels 5 (QPSK), 9 (8PSK) and 10 (BPSK) are checked symbol by symbol "
+                      "(positions.chk). The bench stops the sample clock once in every window in which a channel's "
+                      "loop-state word shows one symbol, and reads the slices that changed since its last read.")
     return case
 
 
@@ -521,6 +538,49 @@ def comparable_records(prediction):
     records = [record for records, _, _ in prediction for record in records if record.comparable]
     records.sort(key=lambda record: record.line)
     return records
+
+
+# SYMBOL CHECKS
+def symbol_trails(case, prediction, samples):
+    """(channel, trail, run, windows) of each trail checked symbol by symbol."""
+    trails = []
+    for channel in case.symbol_channels:
+        records, receiver, _ = prediction[channel]
+        _, run = checks.final_run(channel, records, receiver, samples[channel], case.levels)
+        trail = min((item for item in case.trails if item.channel == channel), key=lambda item: item.start)
+        trails.append((channel, trail, run, checks.symbol_windows(channel, run, records)))
+    return trails
+
+
+def check_soft_bits(case, trail, run):
+    """Soft values must decide the sent bit on every position that no other trail of the packet carries."""
+    others = [item for item in case.trails if item.channel == trail.channel and item is not trail]
+    for position, value in run.soft_bits():
+        if position > trail.last_position:
+            continue
+        if any(item.seq == trail.seq and item.payload_positions()[0] <= position for item in others):
+            continue
+        assert int(value < 0) == trail.packet[position], (trail.channel, position, value)
+
+
+CAUSE_NAMES = {0: "amplitude", 1: "lock", 2: "header", 3: "last position"}
+
+
+def describe_symbols(trails, pauses):
+    lines = ["", "Symbol checks: %d pauses. Each trail from the opening that passes its header:" % pauses]
+    for channel, trail, run, windows in trails:
+        header = next(symbol for symbol in run.symbols if symbol.header is not None)
+        last = run.symbols[-1]
+        disagree = [position for position, value in run.soft_bits()
+                    if position <= trail.last_position and int(value < 0) != trail.packet[position]]
+        lines.append("  channel %2d %s: samples %d to %d, %d symbols, header at sample %d, ends at sample %d "
+                     "(cause %s, next position %d, result %06x), %d soft values, %s" % (
+                         channel, trail.name, run.first, run.last, len(windows), header.index, last.index,
+                         CAUSE_NAMES[last.end_cause], last.result >> 15, last.result, len(run.soft_bits()),
+                         "the other bit decided at position %s, which the next fragment also carries"
+                         % ", ".join(str(position) for position in disagree) if disagree
+                         else "every soft value deciding its sent bit"))
+    return lines
 
 
 def check_expected(case):

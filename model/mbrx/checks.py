@@ -1,7 +1,8 @@
 """Loop-state words that the bench reads with the sample clock stopped, and the values they must hold."""
 
+from . import demod
 from .estimator import Candidate, estimates
-from .params import CHANNELS
+from .params import CHANNELS, SAMPLES_PER_SYMBOL
 
 PAUSE_LINES = CHANNELS // 2     # a pause falls half a frame after the word that it follows
 WORD_BITS = 16
@@ -201,3 +202,101 @@ def state_checks(prediction, starts):
             checks += [(line, channel, index, value, mask) for index, value, mask in word.slices()]
     checks.sort()
     return checks
+
+
+# SYMBOL BY SYMBOL
+SYMBOL_MARGIN = 4               # lines kept clear of a sample that changes the word
+HEADER_MARGIN = 4               # channel samples between a restart and a header result
+LOOP_FIELDS = (1 << HISTORY0[0]) - 1
+
+
+def final_run(channel, records, receiver, samples, levels):
+    """The opening from reset that passes its header, with the demodulator's run from its initial state.
+
+    Each earlier opening must be abandoned well before its header ends, and
+    no evaluation may restart the final one up to a little past its header
+    end, so that the design takes the same opening whatever its latencies.
+    """
+    opening = None
+    for action, record, candidate in exact_events(records, receiver):
+        if action == "restart":
+            assert opening is not None and record.sample + HEADER_MARGIN < opening[2].index, \
+                "channel %d restarts near a header end" % channel
+        if action == "open":
+            run = demod.follow(demod.initial_state(record.newest, estimates(candidate, record.mag[0])), samples,
+                               record.sample + 1, levels)
+            assert run is not None, "trail on channel %d does not end within the case" % channel
+            header = next(symbol for symbol in run.symbols if symbol.header is not None)
+            opening = (record, run, header, candidate.centre)
+    assert opening is not None, "no trail opens on channel %d" % channel
+    confirming, run, header, peak = opening
+    assert header.header[0], "the header of channel %d fails" % channel
+    for record in records:
+        if record.word > confirming.word and record.sample <= header.index + HEADER_MARGIN:
+            assert not (record.flag and record.peak > peak), "channel %d flags a larger peak in its header" % channel
+    return confirming, run
+
+
+def symbol_windows(channel, run, records):
+    """Pause lines at which the word shows each symbol, as (first line, last line, symbol).
+
+    A word shows a symbol from its strobe sample until the channel's next
+    strobe. After the last symbol the idle word keeps the final state until
+    an evaluation flags, which may store a candidate over it.
+    """
+    windows = []
+    strobes = [symbol.index for symbol in run.symbols]
+    for n, symbol in enumerate(run.symbols):
+        if n + 1 < len(strobes):
+            following = strobes[n + 1]
+        else:
+            following = symbol.index + SAMPLES_PER_SYMBOL
+            flags = [record.sample for record in records if record.flag and record.sample >= symbol.index]
+            if flags:
+                following = min(following, flags[0])
+        first = CHANNELS * symbol.index + channel + SYMBOL_MARGIN
+        last = CHANNELS * following + channel - 1 - SYMBOL_MARGIN
+        assert first <= last, "channel %d strobes too close to pause between them" % channel
+        windows.append((first, last, symbol))
+    return windows
+
+
+def pause_lines(windows):
+    """The fewest pause lines that fall into every window, each at the end of the earliest window left."""
+    lines = []
+    for first, last, _ in sorted(windows, key=lambda window: window[1]):
+        if not lines or lines[-1] < first:
+            lines.append(last)
+    return lines
+
+
+def symbol_checks(trails):
+    """Checks as (pause line, address, slice, value, mask) for trails given as (channel, run, windows).
+
+    At each pause a channel is read only when a window of its own contains
+    the pause, and then only in the slices whose loop fields differ from its
+    last read. The interpolator history moves with every sample and is read
+    only at the first pause of a trail, which takes the whole word. Where
+    the trail ends, the per-packet result is read as well.
+    """
+    checks = []
+    lines = pause_lines([window for _, _, windows in trails for window in windows])
+    for channel, run, windows in trails:
+        shown = {}
+        for line in lines:
+            inside = [symbol for first, last, symbol in windows if first <= line <= last]
+            if not inside:
+                continue
+            word = run.state_after(min((line - channel) // CHANNELS, run.last)).word()
+            for index in range(12):
+                value = (word >> (WORD_BITS * index)) & 0xFFFF
+                fields = ((word & LOOP_FIELDS) >> (WORD_BITS * index)) & 0xFFFF
+                if shown.get(index) != fields:
+                    checks.append((line, channel, index, value, 0xFFFF))
+                    shown[index] = fields
+            if inside[0].result is not None:
+                result = inside[0].result
+                checks.append((line, CHANNELS + channel, 0, result & 0xFFFF, 0xFFFF))
+                checks.append((line, CHANNELS + channel, 1, result >> 16, 0x00FF))
+    checks.sort()
+    return checks, lines
