@@ -597,7 +597,9 @@ State words
 
 STATE_SELECT values 0 to 31 select the loop-state word of a channel, which
 holds its candidate while the channel is idle (mode 0), and values 32 to 63
-select the channel's per-packet result. Bits not listed read 0.
+select the channel's per-packet result. Bits not listed read 0. A failed
+header leaves mode 0 with position 25 and the 24 header bits in bits 110:87
+until the word is next written.
 
 .. list-table:: Loop state of an open trail
    :header-rows: 1
@@ -610,7 +612,8 @@ select the channel's per-packet result. Bits not listed read 0.
    * - 142:133, 132:123
      - previous symbol output, I and Q
    * - 122:119
-     - previous decision {Q used, Q negative, I used, I negative}
+     - previous decision {Q used, Q negative, I used, I negative}, set as
+       the design plan gives it (section "Arithmetic" under "Demodulator")
    * - 118:103, 102:87
      - signal sum and error sum (header bits in 110:87 during the header)
    * - 86:75
@@ -673,7 +676,8 @@ select the channel's per-packet result. Bits not listed read 0.
    * - 14:13
      - modulation
    * - 23:15
-     - next position after the last symbol
+     - next position after the last symbol (256 to 258 after the last
+       position, 25 after a failed header)
 
 Trail format
 ============
