@@ -475,3 +475,137 @@ the work" came up in the runs after that.
        6,024 buffers and the placed area rose by 2,009 um2: the buffers serve the Liberty fanout
        limit of 8.
      - placement 2
+
+Release 1.4: the bench, the model and CI
+========================================
+
+Release 1.4 opens the testbench, the cases and the model, and keeps the RTL, the constraints, the
+flow and the layout of release 1.3. Each survivor of the mutant draw got a test written from the
+specification or an argument that it changes no output. The demodulator is specified to the bit
+in the plan (section "Arithmetic" under "Demodulator") and modelled in ``model/mbrx/demod.py``. The
+test for each survivor was made by hand: the mutation applied to a copy of the RTL and the run
+meant to catch it played on that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Survivor ``regs.sv`` line 207: the increment of event counter 7 (CRC_FAILS) inverted to
+       zero. No case completed a packet whose CRC fails, so every run read CRC_FAILS as 0.
+     - major
+     - The host run plays a copy of channel 0's restart trail on channel 31 with its payload
+       turned by 180 degrees from sample 700. The packet completes, its CRC fails, it is never
+       sent, and CRC_FAILS must read 1. With the mutation the run fails with "register 19
+       (channel 31 with its payload turned halfway) reads 0000, expected 0001".
+     - host run
+   * - B2
+     - Survivor ``mbist.sv`` line 202: bit 2 of the BIST state stuck at 1 in the compare with
+       MARCH.
+     - minor
+     - None, it changes no output. The compare then also holds in HOLD, so ``command_check``
+       follows ``read_op`` for the four HOLD cycles. That can only set a wrapper's fail flag,
+       and HOLD reaches DRAIN, where the flags are read, only through CLEAR, whose four clear
+       commands reset every flag. Tried without a catch: the tap run's re-entry after finished,
+       faulty and aborted marches, and the resets run's status reads. Not counted as caught.
+     - tap and resets runs (pass with the mutation)
+   * - B3
+     - Survivor ``demod_farrow.sv`` line 24: bit 0 of the Farrow product inverted.
+     - minor
+     - None, it changes no output. Each Farrow product is added to a term whose low bits are
+       zero (``k1 << 5`` or ``b << 8``), and the shift that follows (by 3 or 7) drops bit 0,
+       which therefore never carries into a kept bit. An exhaustive check of the plan's
+       formulas confirms it. The new symbol check catches bit 3
+       of the same product ("STATE_WORD1 of address 5 reads 8df8, expected 8e00") and the
+       rotator without its rounding term. Not counted as caught.
+     - positions run
+   * - B4
+     - Survivor ``combiner.sv`` line 191: the soft-bit queue's read pointer never reset.
+     - minor
+     - None, it changes no output. After a reset the stale pointer replays up to seven cleared
+       queue entries in the first cycles of the init pass, which has the macros first. A stale
+       word can land in a fragment buffer of channel 0 or 16, but the first passing header of
+       every channel is a new sequence after reset, so each word starts from zero and untouched
+       words are zeroed before the check. Tried without a catch: the resets run's reset in
+       mid-traffic, the tap run's BIST in mid-traffic and the random-start runs. Not counted as
+       caught.
+     - resets, tap and random-start runs (pass with the mutation)
+   * - B5
+     - Survivor ``history.sv`` line 277: bit 2 of the read-burst step stuck at 1 on the hold
+       input of its enable.
+     - minor
+     - None, it changes no output. Every burst ends at step 7, which has the bit set, so the
+       only change is step 4 instead of 0 between reset and the first burst, while no read is
+       valid. The next setup loads 0. Tried without a catch: the errors run's floors, the
+       restart run's state checks and the resets run. Not counted as caught.
+     - errors, restart and resets runs (pass with the mutation)
+   * - B6
+     - The plan gave the demodulator's pipeline and the soft-value rule, but not the
+       interpolator, derotator, loops and soft values to the bit, so no test could compare them.
+     - major
+     - The plan specifies every step exactly, and the model follows it. The positions run
+       stops the sample clock 134 times and compares the loop-state word of the first trails
+       of channels 5 (QPSK, 122 symbols), 9 (8PSK, 55) and 10 (BPSK, 132) after every symbol,
+       2,609 slice reads with every field. Soft values never reach the ports. They are held
+       through the exact symbol they come from and through the packet bits, so a soft value
+       with the right sign and the wrong size is not seen.
+     - positions run, ``make model-test``
+   * - B7
+     - From random start seeds 6 and 7 the estimator's ``record_free`` assertion stopped the
+       run at 4 ns, because its reset term starts high.
+     - major
+     - The bench holds the design's assertions off until ``rst_n`` has been applied and
+       released, and never after. The random-start runs are seed 8 (both resets together),
+       seed 6 (``jtag_trst_n`` first, then ``rst_n``) and seed 7 (``rst_n`` first, then
+       ``jtag_trst_n``), each reset at the specification's minimum length (267 ns and 100 ns).
+       A scratch assertion that fires after the reset still fails the run.
+     - resets run (seed 8), random-start runs (seeds 6 and 7)
+   * - B8
+     - The 12 runs took 146 s in the release 1.3 run, against the 40 s that the sign-off
+       command advises, and release 1.1 took 48 s on the same bench.
+     - major
+     - The cause is the 321 clock gates. Each gate's latch and enable logic drive a clock, so
+       the simulator evaluates them at every time step. The bench's own steps between clock
+       edges (the macro model's delayed outputs, the board delays of samples and host inputs,
+       polls and a step after every TCK edge) are gone, and the state reads of a pause go
+       back to back. The runs take 101 s in run signoff_12. The rest is held by the clock edges and by
+       about 28 ms of simulated time; listed.
+     - sign-off bench note (run signoff_12)
+   * - B9
+     - CI took 42 minutes on 4 cores against its aim of 20, 37.6 of them in the bench check.
+     - major
+     - The model tests, the bench check and the flow with its scripts run side by side once
+       the cases are remade. CI takes 31:38 on four cores, held by the mutant check, which
+       builds its instrumented bench in about 19 minutes beside the other builds and then
+       plays for 10:26; listed.
+     - CI of the release commit
+   * - B10
+     - Found in the work. The interface gave the restart of ``host_clk`` after ``rst_n`` as
+       "about five" core cycles, which no test can hold.
+     - minor
+     - The interface gives 4 to 7 core cycles, and every run checks it and that ``host_clk``
+       stays low through ``rst_n``.
+     - every run
+   * - B11
+     - Found in the work. The interface left open how the decision bits are set, the result's
+       position after a failed header or the last position, and what the word shows after a
+       failed header, and the plan left the soft value's rounding open (it rounds down).
+     - minor
+     - The plan's "Arithmetic" gives each, and the interface points to it and gives the
+       position after a failed header (25) and after the last position (256 to 258).
+     - positions run
+   * - B12
+     - Found in the work. A probe that ``jtag_tdo`` floats while ``jtag_trst_n`` is low read 0
+       after a falling TCK edge, while the TAP's output enable was already low.
+     - minor
+     - None in the RTL. A four-state run of the RTL in the project's simulator shows the pad
+       floating at every TCK edge in reset, and the sign-off command's simulator reads the net
+       as 0 unless it is compared with z directly in an ``always`` block. The probe is not in
+       the bench; a direct check is the next bench change. The existing check of TDO in every
+       TCK cycle of the power-on reset stays.
+     - scratch four-state run only; listed

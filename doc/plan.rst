@@ -952,7 +952,7 @@ hold, which is ignored in test mode. The hold resets to 1 and clears 8 cycles
 after the BIST controller leaves reset, so that ``clk_host`` runs while the
 host domain's reset is still asserted. Without it, a simulation from a random
 start never resets the host port, because the divider is itself held in
-reset and the host reset has no edge (resets run from seeds 5 and 8).
+reset and the host reset has no edge (random-start runs from seeds 6, 7 and 8).
 
 .. list-table::
    :header-rows: 1

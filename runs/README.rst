@@ -244,3 +244,22 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 906,480 cells without the macros; 54.02 mW
      - ``signoff_11.rst``
+   * - bench 1 (release 1.4 bench, model and CI, on layout 12)
+     - bench, coverage and mutants; bench and power renewed with ``--record``; CI of commit
+       3e69ab6 in 31:38
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 54.015 mW on layout 12; runs 146 to 101 s, mutants 28 of 30 and 18 of 20
+     - ``bench_1.rst``
+   * - signoff 12 (release 1.4, fresh clone of commit 3e69ab6, ``--release``)
+     - sign-off, every check: SIGNOFF PASS with the release bars; layout 12 byte for byte
+     - +0.173 (extracted)
+     - 0.00
+     - +0.113 (every mode, fast)
+     - 1,454 congested regions at global route, none after detailed routing
+     - DRC clean, every density window met; LVS clean
+     - 906,480 cells without the macros; 54.01 mW
+     - ``signoff_12.rst``
