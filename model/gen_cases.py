@@ -64,7 +64,8 @@ otherwise.
 
 All cases except corr write FLOOR_SHIFT = 3 before the first sample. The floor
 then falls from full scale to the noise within about 50 evaluations (200
-samples per channel), and 256 noise-only samples precede the first trail.
+samples per channel), and 256 noise-only samples precede the first trail. The
+short case is the exception, as described under "Short case".
 
 Cases
 -----
@@ -72,6 +73,27 @@ Cases
 """
 
 README_TAIL = """
+Short case
+----------
+
+The bench plays the short case wherever a run needs whole packets after a
+reset, a march or a clock change, or a packet frame on the port for a reset or
+BIST entry to hit. Its trails are 8PSK from fragment start 0, which completes
+a packet in 144 symbols, the shortest trail that can. They start after 32
+noise samples per channel, while the floor is still falling from full scale,
+so that the case is about 40% shorter than restart.
+
+Whether such a trail opens on its main peak depends on how far the floor has
+fallen, and the bench plays the case from reset as well as after silence, with
+the word boundaries of each channel at any of the four sample phases. The
+generator therefore runs the onset rules and the demodulator on every trail
+from the reset floor and from a floor of 0, each with 0 to 3 zero samples
+ahead of the case. It stops with an error unless the trail opens once on its
+main peak, passes its header, decides every position of its packet and ends.
+The model puts every trail in its payload from sample 290 and ends them at
+about sample 630, and the bench waits for those points (``SHORT_PAYLOAD_LINE``
+and ``SHORT_END_LINE``).
+
 Symbol checks
 -------------
 

@@ -320,6 +320,50 @@ def restart():
     return case
 
 
+SHORT_SETTLE = 32           # noise-only samples per channel, 8 evaluations
+SHORT_TAIL = 40             # samples per channel after the last symbol, while the packet frames go out
+
+
+def short():
+    trail_samples = SAMPLES_PER_SYMBOL * (PAYLOAD_OFFSET + -(-PACKET_POSITIONS // 3) - 1)
+    first = SHORT_SETTLE + SAMPLES_PER_SYMBOL * SPAN_SYMBOLS
+    case = Case("short", "Four 8PSK trails from fragment start 0 that complete their packets as early as the "
+                "floor allows after reset.",
+                length=first + SAMPLES_PER_SYMBOL + trail_samples + SHORT_TAIL, seed=19,
+                registers=SYSTEM_REGISTERS, settle=SHORT_SETTLE)
+    for n, channel in enumerate((0, 9, 18, 27)):
+        packet = case.packet()
+        seq = case.random_seq()
+        case.trail(channel, first, PSK8, packet, seq, offset=n)
+        case.expect(channel, seq, packet)
+    check_early_packets(case, case.scene.samples())
+    case.notes.append("Each trail is 144 symbols long, the shortest that completes a packet. The generator runs "
+                      "the onset rules and the demodulator on every trail from a floor at its reset value and "
+                      "from a floor of 0 (after silence), each with 0 to 3 zero samples ahead of the case, and "
+                      "stops with an error unless the trail opens once on its main peak, passes its header and "
+                      "decides every position of its packet.")
+    return case
+
+
+def check_early_packets(case, samples):
+    """Every trail completes its packet however the case meets the floor and the word boundaries."""
+    for trail in case.trails:
+        channel = trail.channel
+        arrival = arrivals_of([trail])[0]
+        for floor in (FLOOR_RESET, 0):
+            for lead in range(SAMPLES_PER_SYMBOL):
+                led = np.concatenate([np.zeros((lead, 2), dtype=np.int64), samples[channel]])
+                receiver = Receiver([Arrival(peak=arrival.peak + lead, header_end=arrival.header_end + lead,
+                                             last=arrival.last + lead, header_ok=True)])
+                records, _ = correlate_channel(channel, led, case.settings, receiver, floor=floor)
+                _, run = checks.final_run(channel, records, receiver, led, case.levels)
+                assert [position for position, _ in run.soft_bits()][:PACKET_POSITIONS] == \
+                    list(range(PACKET_POSITIONS)), (channel, floor, lead)
+                for position, value in run.soft_bits()[:PACKET_POSITIONS]:
+                    assert int(value < 0) == trail.packet[position], (channel, floor, lead, position)
+                assert any(action == "trail ended" for _, action in receiver.log), (channel, floor, lead)
+
+
 # PROBES
 PROBE_FIRST_WORD = 200        # complete word that ends the first probe window
 PROBE_QUIET_BEFORE = 96       # silent words ahead of a window, enough to bring the floor to exactly 0
@@ -431,7 +475,7 @@ def corr():
     return case
 
 
-BUILDERS = [workload, single, errors, positions, stall, restart, corr]
+BUILDERS = [workload, single, errors, positions, stall, restart, short, corr]
 
 
 # PREDICTION
