@@ -203,7 +203,7 @@ signoff: layout picture
 FORCE:
 
 # MODEL, BENCH AND CONTINUOUS INTEGRATION
-.PHONY: model-test cases bench ci
+.PHONY: model-test cases bench ci ci-rest
 
 model-test:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
@@ -224,8 +224,12 @@ CI_CHECKS := check-scan check-scan-fails check-reset-x check-reset-x-fails check
   check-corr check-corr-fails check-pad-list check-pad-list-fails
 
 # The cases are remade first, because the bench reads them. The model tests, the bench check and
-# the flow with its scripts share nothing else, so they run side by side.
+# the flow with its scripts share nothing else, so they run side by side. The bench check's
+# mutant build is the longest step, so everything else runs at a lower priority beside it.
 CI_JOBS ?= 4
 
 ci: cases
-	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target model-test bench ci-flow $(CI_CHECKS)
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target bench ci-rest
+
+ci-rest:
+	nice -n 10 $(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target model-test ci-flow $(CI_CHECKS)
