@@ -573,16 +573,21 @@ meant to catch it played on that copy.
        the simulator evaluates them at every time step. The bench's own steps between clock
        edges (the macro model's delayed outputs, the board delays of samples and host inputs,
        polls and a step after every TCK edge) are gone, and the state reads of a pause go
-       back to back. The runs take 101 s in run signoff_12. The rest is held by the clock edges and by
-       about 28 ms of simulated time; listed.
-     - sign-off bench note (run signoff_12)
+       back to back. The replays after resets, marches and clock changes play the short case
+       (four 8PSK packets in 664 samples per channel) in place of the restart case, which takes
+       the simulated time from 27.1 to 23.2 ms. A falling-edge register in place of the gate's
+       latch, read by the simulator alone, gave another fifth, but the sign-off command's
+       design check refuses code that one tool reads and another does not. The runs take 90 s
+       in run signoff_13, held by the seven runs that play their own cases (15.0 ms); listed.
+     - sign-off bench note (runs signoff_12 and signoff_13)
    * - B9
      - CI took 42 minutes on 4 cores against its aim of 20, 37.6 of them in the bench check.
      - major
      - The model tests, the bench check and the flow with its scripts run side by side once
-       the cases are remade. CI takes 31:38 on four cores, held by the mutant check, which
-       builds its instrumented bench in about 19 minutes beside the other builds and then
-       plays for 10:26; listed.
+       the cases are remade, and everything but the bench check runs at a lower priority.
+       CI takes 28:29 on four cores, held by the mutant check, which builds its bench from the
+       mutated netlist in about 18 minutes beside the other builds and then plays for 9:54.
+       CI uses 84 minutes of processor time, over 21 minutes on four cores; listed.
      - CI of the release commit
    * - B10
      - Found in the work. The interface gave the restart of ``host_clk`` after ``rst_n`` as
@@ -605,7 +610,16 @@ meant to catch it played on that copy.
      - minor
      - None in the RTL. A four-state run of the RTL in the project's simulator shows the pad
        floating at every TCK edge in reset, and the sign-off command's simulator reads the net
-       as 0 unless it is compared with z directly in an ``always`` block. The probe is not in
-       the bench; a direct check is the next bench change. The existing check of TDO in every
-       TCK cycle of the power-on reset stays.
-     - scratch four-state run only; listed
+       as 0 unless it is compared with z directly, as the bench's own check does at every core
+       clock edge in TAP reset. With a scratch RTL whose TDO pad stays enabled in TAP reset,
+       every run fails on that check ("jtag_tdo driven during jtag_trst_n").
+     - every run
+   * - B13
+     - Found in the work. The random start that begins with ``jtag_trst_n`` turned the bench's
+       checks on only after that reset's release, so TDO was not judged during the first TAP
+       reset of the run.
+     - minor
+     - The checks start 1 ns after ``jtag_trst_n`` falls. With the scratch RTL of row B12 the
+       seed 6 run fails at 129.2 ns, inside that first reset, where it failed only at a later
+       reset before.
+     - random-start run, seed 6

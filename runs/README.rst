@@ -263,3 +263,22 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 906,480 cells without the macros; 54.01 mW
      - ``signoff_12.rst``
+   * - bench 2 (short replays and the TDO check, on layout 12)
+     - bench, coverage and mutants in the release run; CI in 28:29 with the flow at a lower
+       priority
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - runs 27.06 to 23.17 ms simulated, 101 to 90 s in the release runs
+     - ``bench_2.rst``
+   * - signoff 13 (release 1.4, fresh clone of commit 4df400a, ``--release``)
+     - sign-off, every check: SIGNOFF PASS with the release bars; layout 12 byte for byte
+     - +0.173 (extracted)
+     - 0.00
+     - +0.113 (every mode, fast)
+     - 1,454 congested regions at global route, none after detailed routing
+     - DRC clean, every density window met; LVS clean
+     - 906,480 cells without the macros; 54.01 mW
+     - ``signoff_13.rst``
