@@ -29,7 +29,7 @@ SIGNOFF_CONFIG := signoff/asmara_mbrx.toml
 PYTHON ?= python3
 
 .DEFAULT_GOAL := ci-flow
-.PHONY: synth floorplan place cts route eco layout picture equivalence early check-floorplan check-floorplan-fails \
+.PHONY: synth floorplan place cts global wire-report route eco layout picture equivalence early check-floorplan check-floorplan-fails \
   check-sources check-sources-fails area-classes ci-flow FORCE
 
 # CONTENT STAMPS
@@ -52,6 +52,9 @@ LAYOUT_TCL := flow/corners.tcl flow/modes.tcl flow/report.tcl
 
 $(BUILD)/cts.stamp: $(BUILD)/placed.def FORCE
 	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/cts.tcl)
+
+$(BUILD)/global.stamp: $(BUILD)/cts.def FORCE
+	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/global.tcl)
 
 $(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
 	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/route.tcl)
@@ -97,6 +100,20 @@ cts: $(BUILD)/cts.def
 $(BUILD)/cts.def: $(BUILD)/cts.stamp
 	$(PNR_RUN) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
 	@grep -ah '^placed\|^tree\|^repaired' $(BUILD)/cts.log
+
+# GLOBAL ROUTE FOR JUDGING A PLACEMENT
+global: $(BUILD)/global.def
+
+$(BUILD)/global.def: $(BUILD)/global.stamp
+	$(PNR_RUN) flow/global.tcl > $(BUILD)/global.log 2>&1 || { tail -20 $(BUILD)/global.log; exit 1; }
+	@grep -ah '^global' $(BUILD)/global.log
+
+# Wire by unit and net class, cell area and congestion by area of the floorplan, longest nets and
+# merged registers, all at the global route above.
+wire-report: $(BUILD)/global.def
+	$(PYTHON) scripts/wire_report.py --def $< --wires $(BUILD)/global_wires.txt \
+	  --congestion $(BUILD)/global_congestion.rpt --ladder $(BUILD)/stages/ladder.txt > $(BUILD)/wire_report.txt
+	head -48 $(BUILD)/wire_report.txt
 
 # ROUTING
 route: $(BUILD)/routed.def
