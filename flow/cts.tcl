@@ -49,24 +49,17 @@ estimate_parasitics -placement
 report_scenes tree
 
 # DIVIDER ADVANCE TRIM
-# The tree builder realises the divider flop's advance loosely (0.81 ns in release 1.2, 1.48 ns in
-# layout 11 for a setting of 1.2 ns), while sign-off holds every port register within 1.2 ns of
-# the mean arrival. Buffers go in front of the flop's clock pin until its advance at the slow
-# corner is at most the setting less a margin for the routed wires.
-proc divider_advance {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-  if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "no clk_core arrival at [get_full_name $pin]"
-  }
-  return [expr {[mean_clock_arrival clk_core slow] - $early}]
-}
+# The tree builder realises the divider flop's advance loosely (0.81 ns in release 1.2 and 1.48 ns
+# in layout 11 for a setting of 1.2 ns), while sign-off holds every port register in shift mode
+# within 1.2 ns of the mean arrival. Buffers go in front of the flop's clock pin until its advance
+# at the slow corner is within the limit. They can only lower the advance, never raise it.
 set divider_clock [get_pins u_core/u_clocks/host_phase*/CLK]
 foreach mode {func shift mbist} {
   set_mode $mode
   unset_clock_latency $divider_clock
 }
 set_mode func
-set advance_limit [expr {$::env(DIVIDER_CLOCK_ADVANCE) - $::env(DIVIDER_ADVANCE_MARGIN)}]
+set advance_limit $::env(DIVIDER_ADVANCE_LIMIT)
 set trims 0
 while {[divider_advance $divider_clock] > $advance_limit} {
   if {[incr trims] > 12} {
@@ -88,6 +81,8 @@ estimate_parasitics -placement
 report_scenes repaired
 report_sram_advance repaired
 report_clock_gates cts
+report_clock_tree cts
+report_hold_cells cts
 
 # CLOCK REPORTS
 set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
