@@ -33,13 +33,31 @@ set dbu [$block getDbUnitsPerMicron]
 set_dont_touch [get_cells {u_scan_out_* u_scan_en_buf u_core/u_clocks/u_host_clk_buf/u_buf}]
 remove_buffers
 
+source flow/regions.tcl
+
 # FIRST PLACEMENT
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 source flow/scan_stitch.tcl
 
-# TIMING-DRIVEN PLACEMENT
-global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+# PLACEMENT WITH THE CHAINS
+# Wire length alone: timing-driven placement drew 6% more wire on this die and crowded the
+# demodulator band, and the repair below meets setup without it.
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# The regions and the channel densities guide global placement alone. Legalisation, buffers and
+# the tree then go by their loads, wherever they are.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

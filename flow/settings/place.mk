@@ -9,3 +9,7 @@ export SCAN_COLUMN = 40
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# UNIT REGIONS
+export PLACE_REGIONS = east
+export CHANNEL_DENSITY = 30
