@@ -16,6 +16,36 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYE
 extract_corners $::env(RESULTS_DIR)/routed
 report_scenes routed
 
+# HOLD CELL TRIM
+# Hold repair pads one end at a time, so a delay cell that several ends share can leave more delay
+# than the worst of them needs, and on a path short of setup margin that costs slack. A delay cell on
+# such a path goes when every path through it keeps the hold margin, and a guard, without its delay
+# at the fast corner. The worst setup paths go first, and each removal is timed before the next.
+proc trim_hold_cells {setup_target hold_floor} {
+  set candidates {}
+  foreach cell [get_cells -quiet -hierarchical hold*] {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set setup [get_property $output slack_max]
+    if {$setup < $setup_target} {
+      lappend candidates [list [get_full_name $cell] $setup]
+    }
+  }
+  set removed 0
+  foreach candidate [lsort -real -index 1 $candidates] {
+    set name [lindex $candidate 0]
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} continue
+    set input [get_pins -of_objects $cell -filter "direction == input"]
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    if {[get_property $output slack_max] >= $setup_target} continue
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    if {[get_property $output slack_min] - $delay < $hold_floor} continue
+    remove_buffers $name
+    incr removed
+  }
+  puts "eco hold cells removed on paths under $setup_target ns of setup slack: $removed"
+}
+
 # REPAIR ROUNDS
 # Each round repairs on the wires that the last one extracted. Fillers and decap cells go for the
 # repair and come back behind it, and only the nets that the repair touched are routed again.
@@ -23,6 +53,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   remove_fillers
   global_route -start_incremental -allow_congestion
   repair_design -cap_margin 5 -slew_margin 5
+  trim_hold_cells $::env(ECO_SETUP_MARGIN) [expr {$::env(ECO_HOLD_MARGIN) + $::env(HOLD_TRIM_GUARD)}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement
@@ -50,6 +81,9 @@ write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler200 sg13g2
 report_scenes final
 report_sram_advance final
 report_clock_gates final
+report_clock_tree final
+puts [format "final divider advance %.3f ns" [divider_advance [get_pins u_core/u_clocks/host_phase*/CLK]]]
+report_hold_cells final
 
 # Three worst setup, hold and clock-gate enable paths of every scene
 set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] -filter "name == GATE"]

@@ -24,5 +24,7 @@ export ROUTE_ITERATIONS = 64
 
 # ECO ON THE ROUTED DATABASE
 export ECO_ROUNDS = 2
-export ECO_SETUP_MARGIN = 0.1
-export ECO_HOLD_MARGIN = 0.1
+export ECO_SETUP_MARGIN = 0.45
+export ECO_HOLD_MARGIN = 0.05
+# A delay cell removed from a path short of setup margin leaves at least this much over the hold margin.
+export HOLD_TRIM_GUARD = 0.03
