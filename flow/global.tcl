@@ -25,6 +25,8 @@ foreach scene {slow fast} {
   report_checks -scenes $scene -path_delay max -group_path_count 3 -format end > $::env(RESULTS_DIR)/global_paths_$scene.rpt
   report_checks -scenes $scene -path_delay min -group_path_count 3 -format end >> $::env(RESULTS_DIR)/global_paths_$scene.rpt
 }
+report_checks -scenes slow -path_delay max -to [get_pins u_core/u_onset/u_correlator/*/D] -group_path_count 3 -format end \
+  > $::env(RESULTS_DIR)/global_correlator_slow.rpt
 report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded \
   > $::env(RESULTS_DIR)/global_worst_slow.rpt
 report_clock_gates global
