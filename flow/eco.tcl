@@ -16,6 +16,9 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(LAYE
 extract_corners $::env(RESULTS_DIR)/routed
 report_scenes routed
 
+# Antenna ratios count the metal of the layers below, as in the routing stage.
+set_antenna_area_ratio -add_lower_metal
+
 # HOLD CELL TRIM
 # Hold repair pads one end at a time, so a delay cell that several ends share can leave more delay
 # than the worst of them needs, and on a path short of setup margin that costs slack. A delay cell on

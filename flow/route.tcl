@@ -30,6 +30,9 @@ estimate_parasitics -global_routing
 report_scenes repaired
 
 # ANTENNAS
+# The kit's cumulative ratio counts the metal of every layer below, the pins' own metal included.
+# Without that the router's check passed a long Metal2 run into an SRAM address pin (ratio 211).
+set_antenna_area_ratio -add_lower_metal
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
 check_placement -verbose
