@@ -623,3 +623,124 @@ meant to catch it played on that copy.
        seed 6 run fails at 129.2 ns, inside that first reset, where it failed only at a later
        reset before.
      - random-start run, seed 6
+
+Release 1.5: placement and clock tree
+=====================================
+
+The job for release 1.5 (find the causes of layout 12's wire growth, congestion and deeper clock
+trunk, fix them there, and bring the setup slack back to 5% of the period) was reviewed against
+the requirements, the plan and the released records before the change. Rows E1 to E5 are that
+review's cases, and the rows marked "found in the work" came up in the runs of
+``runs/layout_14.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - On the held 2515 um die the placed area may grow by 5,643 um2 before it fills 52% of the
+       core outside the keep-out. A register copy or a pipeline stage that adds more fails the
+       floorplan check, and a die regrown by the rule fails the die goal.
+     - major
+     - No change adds placed area. The RTL and the synthesis are unchanged, and the placed area
+       is 848,749 um2 against 847,944 um2, 51.84% against 51.82%.
+     - floorplan check and die goal in the release run (signoff 15)
+   * - E2
+     - A target density near the real fill cannot hold the correlator in its band, and its adder
+       tree spills out.
+     - major
+     - The target stays 0.60, which the correlator band and the gap need (0.61 of their free
+       rows). Lower density goes only to the two channels where the congestion map showed it,
+       and only during global placement.
+     - congestion by area and the worst correlator path at global route (``runs/layout_14.rst``)
+   * - E3
+     - The trim after the tree can only lower the divider's advance, never create it.
+     - major
+     - The tree builder is given 0.8 ns, what a shallow trunk realises, and the trim only caps
+       it at 1.05 ns. The release layout realises 0.83 ns with no trim buffer.
+     - realised advance and core-to-host hold cells in ``runs/layout_14.rst``, sign-off hold at
+       the fast corner
+   * - E4
+     - The port-register skew limit is 0.5 ns of the mean for ``clk_core`` in func and mbist,
+       1.2 ns in shift, 0.75 ns for ``clk_host`` and 1.0 ns for ``clk_smp``.
+     - minor
+     - The tree's skew bound is 0.25 ns.
+     - sign-off clocks check (signoff 14 and 15)
+   * - E5
+     - The worst host path has no logic to split.
+     - minor
+     - The worst host paths of release 1.5 run from ``host_tx_ready`` into the transmitter. Their
+       margin went to hold delay cells that shift mode asks for, since the tester's inputs count
+       from the clock's pin edge there, and the repair had padded shared cells beyond the worst
+       end's need. The ECO trims such cells on paths short of the setup aim.
+     - host paths in the worst-path table of ``runs/layout_14.rst``
+   * - E6
+     - Found in the work. The netlist of layout 12 on the 2567 um die draws 4.67 million um of
+       wire and 237 congested regions at global route, and that of layout 7 on the 2515 um die
+       4.94 million um and 890. The smaller die, not the merged registers, moved the units: in
+       layout 12 the combiner took 72,494 um2 of the demodulator band and the demodulator moved
+       north of state macro 2.
+     - major
+     - The combiner and the host port are held in the east area during global placement.
+     - run 13c and the release layout (``runs/layout_14.rst``)
+   * - E7
+     - Found in the work. On the 2515 um die the timing-driven second placement draws 4.92
+       million um of global-route wire where a placement by wire length draws 4.63 million um,
+       with the same floorplan and netlist.
+     - major
+     - Both passes go by wire length, and the repair after placement meets setup.
+     - runs 13d and 13k
+   * - E8
+     - Found in the work. The merged BIST stage drives all nine macros from one register, but a
+       copy per band would still be fed from the one controller, so the nets to the macros stay.
+       The BIST nets drew 122,630 um in layout 7, which kept the copies, and 116,287 um in
+       layout 12.
+     - minor
+     - None. The stage stays merged (row D7).
+     - wire by net class in ``runs/layout_14.rst``
+   * - E9
+     - Found in the work. The chains are stitched by place, so a chain can pass from a host
+       register to a sample register or back. The constraints bounded the sample clock's
+       crossings with the core clock only, and the hop was timed as synchronous (-2.4 ns).
+     - major
+     - The bound of the sample FIFO crossing covers ``clk_host`` too. The path is idle with
+       ``scan_en`` low, and in shift both ends run on ``clk_core``.
+     - sign-off slack and sdc checks (signoff 14 and 15)
+   * - E10
+     - Found in the work. With a skew bound of 0.15 ns the tree builder padded the trunk with
+       chains of buffers to balance the gated branches: a mean register arrival of 2.36 ns and
+       36,925 um2 of tree on one placement.
+     - major
+     - A skew bound of 0.25 ns: 2.13 ns and 28,911 um2 on that placement, 1.86 ns on the
+       release layout.
+     - runs 13k and 13n, sign-off clocks check
+   * - E11
+     - Found in the work. Hold repair pads each end in turn. A delay cell that several ends share
+       can stay longer than the worst of them needs, and on the host inputs, whose setup window
+       is short, that left +0.26 ns of setup.
+     - major
+     - The ECO removes a delay cell from a path short of the setup aim when every path through
+       it keeps the hold margin and 0.03 ns without it. Five cells went in the release layout.
+     - release layout, sign-off slack at slow and fast in every mode
+   * - E12
+     - Found in the work. The 10 um strip between the west core edge and the west macro column
+       carries the west pads' wires past the macros, which block Metal1 to Metal4, and holds 49
+       of the release layout's 91 congested regions at the end of routing's global step.
+     - minor
+     - None. A 30 um strip (run 13q) cleared the strip, 125 regions to none against run 13o,
+       but that placement's tree came out deeper (2.29 ns) and its setup slack +0.02 ns.
+       Detailed routing ends with no marker.
+     - release layout's congestion map, router markers
+   * - E13
+     - Found in the work. The router's antenna count left the lower layers' metal out of the
+       cumulative ratio, so a Metal2 run into an SRAM address pin passed at a ratio of 211
+       against the kit's 200, and the sign-off antenna check failed layout 14 on it.
+     - major
+     - The routing stage and the ECO count the lower layers' metal, as the kit's cumulative rule
+       does. The routing stage then bridges 373 nets and adds 41 diodes.
+     - sign-off antenna check (signoff 14 failed, 15 and 16)

@@ -778,12 +778,14 @@ the two domains are timed and not synchronised. A path from ``clk_core`` into
 repairs the few that fall short. The EXTEST select of ``host_clk`` is a clock
 mux cell, because the pin carries a clock.
 
-The tree clocks the divider flop about 1.2 ns ahead of the core registers, so
+The tree clocks the divider flop about 0.8 ns ahead of the core registers, so
 that the host registers sit nearer the core registers and fewer core-to-host
 paths need hold delay. The divider flop is also a port register, which
-sign-off holds within 1.2 ns of the mean arrival. The tree builder realises
-the advance loosely, so after the tree the flow puts buffers in front of the
-flop's clock pin until its advance is at most 1.05 ns at the slow corner.
+sign-off holds within 1.2 ns of the mean arrival in shift mode. The tree
+builder realises the advance loosely, so after the tree the flow puts buffers
+in front of the flop's clock pin until its advance is at most 1.05 ns at the
+slow corner. Those buffers can only lower the advance, so the builder is given
+the 0.8 ns that a shallow trunk realises (see "Placement and clock tree").
 
 Samples cross from ``clk_smp`` through the FIFO, with a 2-flop synchroniser
 (``sync_2ff``) on each Gray pointer bit. The BIST select and start levels
@@ -1253,10 +1255,67 @@ Routing layers
 Signals are routed on Metal2 to Metal5, within the Metal1 to Metal5 that the
 specification allows, and Metal1 is left to cell pins and rails. TopMetal1
 and TopMetal2 carry only power. Metal5 stripes cross the macros' Metal4
-supply bars and share the layer with the history read bus.
+supply bars and share the layer with the history read bus. Antenna ratios are
+counted with the metal of the layers below, as the kit's cumulative rule
+counts them, and the router repairs nets within 10% of the limit.
+
+Placement and clock tree
+------------------------
+
+On the 2515 um die the cells fill about 35% of the core outside the macros
+and the keep-out. Release 1.5 places them by wire length and holds the two
+things that the congestion map of release 1.4 pointed at, the combiner's area
+and the channels between the bands. The figures come from the run record
+``runs/layout_14.rst``.
+
+- Both passes of global placement go by wire length: the first, then the
+  scan chains stitched by place, then a second pass from those places. With
+  the timing-driven second pass of release 1.4 the same netlist and floorplan
+  drew 4.92 against 4.63 million um of global-route wire, and the repair after
+  placement meets setup without it.
+- The target density stays 0.60. The history and correlator logic places
+  about 311,000 um2 in the correlator band and the gap between the macro
+  columns, which have 509,700 um2 of free rows, 0.61. A lower target spills
+  the adder tree out of its band, and 0.65 drew more wire and more congestion.
+- The combiner and the host port are held in the east area while global
+  placement runs: from 40 um (a macro channel) west of the fragment macros to
+  the core's east edge, from fragment macro 0 up to the keep-out, and north of
+  the fragment macros up to the core's north edge west of the keep-out. The
+  area has 365,850 um2 of free rows for about 189,000 um2 of cells, 0.52.
+  Without it the combiner took the east half of the demodulator band in
+  release 1.4 and pushed the demodulator north of state macro 2.
+- Two channels are held at 30% density while global placement runs, half the
+  target: the 44 um row channel between the north history row and the state
+  row, which the correlator's outputs cross on their way north, and the
+  corridor east of state macro 2, between the demodulator and the east area.
+  Without the limit they held 78 and 63 of 360 congested regions, and with it
+  none and 11 of 91.
+- The regions and the channel densities guide global placement alone and are
+  removed before legalisation, so that buffers and the tree go where their
+  loads are.
+
+The clock tree is built with a skew bound of 0.25 ns. At 0.15 ns the builder
+padded the trunk with chains of buffers to balance the gated branches, which
+took the mean register arrival at the slow corner to 2.36 ns and the tree to
+36,925 um2 on one placement, against 2.13 ns and 28,911 um2 at 0.25 ns. Port
+registers stay well inside sign-off's limit, 0.5 ns of the mean in func and
+mbist. The divider's advance of 0.8 ns and the SRAM advance of 0.8 ns are
+built as skew, and the divider's data loads keep their delay cell.
+
+Repair aims at 0.4 ns of setup slack after the tree and on global routes and
+at 0.45 ns, 5% of the period and a little more, in the ECO on extracted wires.
+Hold is repaired to 0.05 ns over the 50 ps uncertainty, because the flow's
+hold slack matched sign-off's to 1 ps in release 1.4 (+0.114 and +0.113 ns at
+the fast corner). Hold repair pads one end at a time, so a delay cell that
+several ends share can leave more delay than the worst of them needs. The ECO
+therefore removes a delay cell from a path short of the setup aim when every
+path through it keeps the hold margin and 0.03 ns without the cell's delay at
+the fast corner. On the host inputs, whose hold in shift mode counts from the
+tester's clock pin edge, that took the worst setup path from +0.26 to over
++0.45 ns.
 
 Port timing budgets
-===================
+====================
 
 The budgets are set in the interface specification. Here we derive the
 margin left inside the chip at the slow corner. We allow 0.4 ns for flop

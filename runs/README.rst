@@ -282,3 +282,39 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean
      - 906,480 cells without the macros; 54.01 mW
      - ``signoff_13.rst``
+   * - layouts 13a to 13s (placement and clock tree trials)
+     - global route for every trial, routed, ECO and GDS for twelve of them
+     - +0.023 to +0.462 (flow, routed trials)
+     - 0.00
+     - +0.07 to +0.11 (fast)
+     - 52 to 2,868 congested regions at global route
+     - not run
+     - 846,684 to 852,331 placed cells
+     - ``layout_14.rst``
+   * - layout 14 (east area, placement by wire length, channels, skew bound 0.25 ns, hold trim)
+     - routed, ECO, GDS
+     - +0.466
+     - 0.00
+     - +0.067 (fast)
+     - 58 congested regions at global route, 91 after repair, none after detailed routing
+     - 0 router markers
+     - 848,749 placed cells, 894,359 final; 51.84%
+     - ``layout_14.rst``
+   * - signoff 14 (layout 14, commit 00e621a, ``--record``, stopped after the antenna check failed)
+     - sign-off, stopped at 47 minutes; failed antenna (one SRAM address pin at a ratio of 211)
+     - slack check passed, figures not read
+     - not read
+     - not read
+     - 58 congested regions at global route
+     - LVS clean; DRC not finished
+     - 848,749 placed cells
+     - ``signoff_14.rst``
+   * - layout 15 (layout 14 with the lower layers' metal in the antenna ratios)
+     - routed, ECO, GDS
+     - +0.451
+     - 0.00
+     - +0.067 (fast)
+     - 58 congested regions at global route, 91 after repair, none after detailed routing
+     - 0 router markers
+     - 848,749 placed cells, 894,281 final; 51.84%
+     - ``layout_14.rst``
