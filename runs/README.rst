@@ -318,3 +318,21 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - 0 router markers
      - 848,749 placed cells, 894,281 final; 51.84%
      - ``layout_14.rst``
+   * - signoff 15 (layout 15, commit d42d655, ``--record``)
+     - sign-off, every check: SIGNOFF PASS without the release bars
+     - +0.711 (extracted)
+     - 0.00
+     - +0.067 (every mode, fast)
+     - 58 congested regions at global route, 91 after repair, none after detailed routing
+     - DRC clean, every density window met; LVS clean; antenna clean
+     - 894,646 cells without the macros; 52.86 mW
+     - ``signoff_15.rst``
+   * - signoff 16 (release 1.5, fresh clone of commit 6f5c29f, ``--release``)
+     - sign-off, every check: SIGNOFF PASS with the release bars; layout 15 byte for byte
+     - +0.711 (extracted)
+     - 0.00
+     - +0.067 (every mode, fast)
+     - 58 congested regions at global route, 91 after repair, none after detailed routing
+     - DRC clean, every density window met; LVS clean; antenna clean
+     - 894,646 cells without the macros; 52.86 mW
+     - ``signoff_16.rst``
