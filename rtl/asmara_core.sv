@@ -32,6 +32,7 @@ module asmara_core
   // CLOCKS AND RESETS
   logic clk_smp;
   logic clk_host;
+  logic host_edge_next;
   logic rst_core_n;
   logic rst_bist_n;
   logic rst_smp_n;
@@ -47,7 +48,7 @@ module asmara_core
     .clk_smp(clk_smp),
     .clk_host(clk_host),
     .host_clk(host_clk),
-    .host_edge_next(),
+    .host_edge_next(host_edge_next),
     .rst_core_n(rst_core_n),
     .rst_bist_n(rst_bist_n),
     .rst_smp_n(rst_smp_n),
@@ -389,6 +390,7 @@ module asmara_core
     .test_enable(scan_en),
     .clk_host(clk_host),
     .rst_host_n(rst_host_n),
+    .host_edge_next(host_edge_next),
     .host_rx_data(host_rx_data),
     .host_rx_valid(host_rx_valid),
     .host_rx_ready(host_rx_ready),

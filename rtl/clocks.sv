@@ -31,7 +31,7 @@ module clocks (
     end
   end
 
-  // A clk_core register read by clk_host flops must not load while host_edge_next is
+  // A clk_core register that clk_host flops take must not change while host_edge_next is
   // high. Both edges coincide in simulation, which would show its new value where the
   // chip, with hold met, takes the old one.
   assign host_edge_next = divide_count == 2'd2;

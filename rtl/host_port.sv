@@ -6,6 +6,7 @@ module host_port
   input  logic        rst_n,
   input  logic        clk_host,
   input  logic        rst_host_n,
+  input  logic        host_edge_next,      // the coming clk edge is also a clk_host rising edge
   input  logic        test_enable,
 
   input  logic [7:0]  host_rx_data,
@@ -40,6 +41,9 @@ module host_port
   // Values that cross between clk_core and clk_host are timed as same-source paths.
   // Every data value is held for at least one clk_host period before the flag or
   // pointer that announces it changes, and until the other side has taken it.
+  // The flag and the pointer never change on an edge that is also a clk_host rising
+  // edge. The chip's clk_host flops take the old value there, while simulation, which
+  // derives clk_host from clk, would show them the new one.
   logic           command_flag;
   logic           command_write;
   logic [7:0]     command_address;
@@ -100,7 +104,9 @@ module host_port
   logic [1:0] settle;
   logic       command_load;
   logic       done_load;
+  logic       done_toggle_held;
 
+  assign done_toggle_held = settle == 2'd1 && host_edge_next;
   assign command_load = !reg_req && settle == 2'd0 && command_flag != command_seen;
   assign done_load = reg_req && reg_ack;
 
@@ -117,11 +123,11 @@ module host_port
       if (done_load) begin
         reg_req <= 1'b0;
         settle <= 2'd3;
-      end else if (settle != 2'd0) begin
+      end else if (settle != 2'd0 && !done_toggle_held) begin
         settle <= settle - 2'd1;
       end
 
-      if (settle == 2'd1) begin
+      if (settle == 2'd1 && !done_toggle_held) begin
         done_flag <= !done_flag;
       end
     end
@@ -172,7 +178,8 @@ module host_port
   end
 
   // PACKET BYTES
-  // The write pointer is published three clk_core cycles after the entry is written.
+  // The write pointer is published three clk_core cycles after the entry is written, or
+  // four where the third is a clk_host edge.
   logic packet_accept;
 
   assign packet_ready = (packet_write - packet_read_pointer) != 3'd4;
@@ -188,7 +195,9 @@ module host_port
         packet_write <= packet_write + 3'd1;
       end
       packet_delay <= {packet_delay[0], packet_write};
-      packet_published <= packet_delay[1];
+      if (!host_edge_next) begin
+        packet_published <= packet_delay[1];
+      end
     end
   end
 
@@ -235,5 +244,29 @@ module host_port
       packet_link <= 1'b1;
     end
   end
+
+  // ASSERTIONS
+  // Plain expressions, as the Yosys reader takes no implication. At a clk edge clk_host is sampled
+  // high only in the cycle after one of its rising edges, and in test mode never, so these judge
+  // what changed at the last shared edge.
+  // verilator lint_off SYNCASYNCNET
+
+  done_flag_off_host_edge : assert property (@(posedge clk) disable iff (!port_rst_n)
+    !clk_host || done_flag == $past(done_flag));
+
+  published_off_host_edge : assert property (@(posedge clk) disable iff (!port_rst_n)
+    !clk_host || packet_published == $past(packet_published));
+
+  // Data only while the host side cannot take it
+  done_data_unoffered : assert property (@(posedge clk) disable iff (!port_rst_n)
+    !clk_host || done_data == $past(done_data) || $past(reg_req));
+
+  for (genvar e = 0; e < 4; e++) begin : g_entry_check
+    entry_unread_still : assert property (@(posedge clk) disable iff (!port_rst_n)
+      !clk_host || packet_entries[e] == $past(packet_entries[e])
+      || 3'(2'(e) - $past(packet_read_pointer[1:0])) >= $past(packet_published - packet_read_pointer));
+  end
+
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
