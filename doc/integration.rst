@@ -344,9 +344,9 @@ long.
      - bypass, 1 bit
 
 The IDCODE is ``0x14D42001``: version 1, part number ``0x4D42`` and
-manufacturer code 0. The integrator sets bits 11:1 to its own JEDEC code in
-the RTL package (``IDCODE_VALUE``). The order of the boundary-scan cells is in
-the interface specification.
+manufacturer code 0, because no JEDEC manufacturer code is assigned yet. It is
+set in the RTL package (``IDCODE_VALUE``) before a production GDS is made. The
+order of the boundary-scan cells is in the interface specification.
 
 Memory BIST
 -----------

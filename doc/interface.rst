@@ -300,7 +300,10 @@ runs slower, slots idle and nothing is lost.
 A sample enters the FIFO at the ``smp_clk`` edge after the one that takes
 it. When the sample clock stops, the last sample taken waits for the next
 edge, and it is processed then even if the init pass has ended in between.
-Samples that entered the FIFO before READY rose are discarded.
+After the FIFO has overflowed, the first two samples after a stop of the
+sample clock (the one that waited and the next) can be dropped, and they are
+counted in DROPPED. Samples that entered the FIFO before READY rose are
+discarded.
 
 Host port
 =========
@@ -315,9 +318,9 @@ byte is taken. The first rising edge of ``host_clk`` at which
 
 ``host_rx_ready`` is 0 while the host port or the core is in reset, and
 from the edge after a command's last byte until the command is done, which
-is when a write has been made or a read's response is queued. While the next
-byte would complete a command, ``host_rx_ready`` is also 0 for one cycle
-after every cycle in which it was 1.
+is when a write has been made or a read's response is queued. After the edge
+that takes the byte before a command's last one, ``host_rx_ready`` is never 1
+in two cycles in a row until that byte is taken.
 
 When edge ``k`` takes the last byte of a read, the response's ``0x5B`` is
 driven after edge ``k + 6`` and can be taken at edge ``k + 7``, provided no
@@ -390,7 +393,10 @@ Ordering
 - A read that arrives while a packet frame is being sent is answered after
   the last byte of that frame.
 - Commands execute in arrival order. A second read is not taken until the
-  first one's response is queued, so responses come in command order.
+  first one's response is queued, so responses come in command order. A
+  read taken while another read's response is being sent has its response
+  queued once that response's last byte is driven, so a packet frame
+  waiting then may go first.
 - A read after a write to the same address returns the written value.
 - Reading SAMPLES_HI copies the 32-bit sample count, and SAMPLES_LO returns
   the low half of the latest copy. Reading SAMPLES_LO without SAMPLES_HI
@@ -819,7 +825,8 @@ The IDCODE is ``0x14D42001``.
      - ``0x4D42``
    * - 11:1
      - manufacturer
-     - 0, set by the integrator
+     - 0, because no JEDEC manufacturer code is assigned yet. It is set in
+       the RTL package (``IDCODE_VALUE``) before a production GDS is made.
    * - 0
      - fixed
      - 1

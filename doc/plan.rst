@@ -81,12 +81,13 @@ sample are counted when that sample is taken.
 Host bandwidth
 --------------
 
-A packet frame is 36 bytes and the transmitter needs 38 ``clk_host`` cycles
-for it (0.95 us), so a shower that completes a packet on all 32 channels at
-once drains in 31.2 us. The shortest trail that completes a packet is 144
-symbols long (32 preamble, 2 guard, 24 header and 86 payload symbols in
-8PSK), or 614 us. All 32 channels together can therefore produce at most
-52,000 packets per second, which is 1.9 Mbyte/s or under 5% of the port.
+A packet frame is 36 bytes and the transmitter sends one every 39
+``clk_host`` cycles (0.975 us), so a shower that completes a packet on all 32
+channels at once drains in 31.2 us. The shortest trail that completes a
+packet is 144 symbols long (32 preamble, 2 guard, 24 header and 86 payload
+symbols in 8PSK), or 614 us. All 32 channels together can therefore produce
+at most 52,000 packets per second, which is 1.9 Mbyte/s or under 5% of the
+port.
 
 Units and memories
 ==================
@@ -133,12 +134,12 @@ in 64 bits. Sample phase ``p`` occupies bits ``[16p+15:16p]``, with I in the
 upper byte. With ``M = LANES/4`` macros, channel ``c`` owns a circle of
 ``M * ceil(32/M)`` words, and word ``w`` lies in macro ``w mod M`` at address
 ``c * ceil(32/M) + w div M``. Channel ``c`` starts its words at sample index
-``k`` with ``(k + c) mod 4 = 0``, where ``k`` counts the samples the channel
-has actually received. A channel with ``c mod 4`` other than 0 stores nothing
-before its first phase-0 sample, and a FIFO drop shifts the word boundaries of
-that channel by one sample. Word completions are spread over the frame, 12 to
-28 cycles apart (three gaps of 12 and one of 28 in every 512 cycles), 16 on
-average.
+``k`` with ``(k + c) mod 4 = 0``, where ``k`` counts the channel's samples
+processed since READY rose. A channel with ``c mod 4`` other than 0 stores
+nothing before its first phase-0 sample, and a FIFO drop shifts the word
+boundaries of that channel by one sample. Word completions are spread over
+the frame, 12 to 28 cycles apart (three gaps of 12 and one of 28 in every 512
+cycles), 16 on average.
 
 Samples are written one at a time with the macro's bit mask. A write waits in
 a 2-entry queue while a read burst runs, because a burst of at most 8 cycles
@@ -280,16 +281,20 @@ The configuration is sampled where each value is used: THR_K one cycle before
 the first read, THR_MIN at edge 8, FRAC_SHIFT at the flag edge and
 FLOOR_SHIFT when the floor is written, two cycles after ``eval_valid``.
 ``trail_open[c]`` is sampled in the cycle before ``eval_valid``, which is the
-state before the estimator sees the evaluation.
+state before the estimator sees the evaluation. An evaluation of the word
+that holds the sample ending the channel's trail may take the trail as open
+or as closed, in its floor update and in its onset decision.
 
 Crowded completions
 -------------------
 
 In normal operation word completions are at least 12 cycles apart and no
 evaluation is deferred. After FIFO drops two completions can come closer. A
-burst then starts at most once per three slots, and one request can wait. A
-request that finds the waiting entry full gets no evaluation and no floor
-update.
+burst starts in the slot of the sample that completes the word, at least
+three slots after the previous burst's slot. A request that cannot start
+waits in the one entry and starts first at the next slot allowed, and a
+request of that slot then takes the entry. A request that finds the waiting
+entry full gets no evaluation and no floor update.
 
 Candidates, onset and restart
 =============================
@@ -326,11 +331,11 @@ evaluations. Each channel is idle, holds a candidate, or has an open trail
 
 The candidate takes 109 bits of the idle word, with the magnitudes of the
 winning phase and its two neighbours for the timing fraction. Phase 3 of one
-evaluation and phase 0 of the next are neighbours, so a phase-0 winner uses
-the old candidate's peak as its left neighbour only when that candidate won
-on phase 3, and takes a fraction of 0 otherwise. A trail opens at the
-evaluation after its peak, so the demodulator starts on the second guard
-symbol.
+evaluation and phase 0 of the next are neighbours, so a phase-0 winner that
+replaces a candidate which won on phase 3 uses that candidate's peak as its
+left neighbour, and every other phase-0 winner, one stored by a restart
+included, takes a fraction of 0. A trail opens at the evaluation after its
+peak, so the demodulator starts on the second guard symbol.
 
 Estimator
 =========
@@ -359,7 +364,9 @@ to the model bit for bit:
   first turned by half a cycle, both components negated in ones' complement.
   Five vectoring micro-rotations then follow, with arctangents of 8192, 4836,
   2555, 1297 and 651 in 2^-16 cycle and each step's shift applied to the
-  component before it is updated.
+  component before it is updated. A step with ``y >= 0`` turns the vector
+  clockwise and adds its arctangent, and one with ``y < 0`` turns it the
+  other way and subtracts it.
 - ``delta`` is the 16-bit difference of the second angle and the first, and
   the mean is the first angle plus ``delta`` shifted right by one. The
   residual terms of the phase are ``delta + delta/16 + delta/32``, each
@@ -469,10 +476,10 @@ It is formed exactly as ``24 log2(S / E) - 20``, held to 0 to 255 and 0 for
 (0 for inputs 0 and 1) plus a table of the next four bits, which gives 0, 1,
 3, 4, 5 and so on up to 15 for the values 0 to 14, and 15 for 15. The
 difference of the two logarithms, d, is scaled as ``d + (d >> 1)``.
-The recommended next rate is BPSK below RATE_SNR1, QPSK from RATE_SNR1 and
-8PSK from RATE_SNR2. A soft value is the component divided by 8 and
-saturated to +15 and -16. For 8PSK the symbol is turned by 22.5 degrees, and
-``b0`` comes from Im, ``b1`` from Re and ``b2`` from ``|Re| - |Im|``.
+The recommended next rate is 8PSK from RATE_SNR2, else QPSK from RATE_SNR1,
+else BPSK. A soft value is the component divided by 8 and saturated to +15
+and -16. For 8PSK the symbol is turned by 22.5 degrees, and ``b0`` comes from
+Im, ``b1`` from Re and ``b2`` from ``|Re| - |Im|``.
 
 Arithmetic
 ----------
@@ -728,9 +735,17 @@ Host port and registers
 =======================
 
 The host port runs on ``clk_host`` and reaches the core over fixed-phase
-timed paths. Its core side resets with ``rst_n`` and with the host domain's
-own reset. A reset of the host domain alone restarts the frame in progress
-from its first byte and keeps the configuration.
+timed paths. No reset acts on the host domain alone. ``rst_n`` and MBIST
+reset both sides of the port with the core.
+
+At a core edge that is also a ``clk_host`` rising edge the host side takes
+the core's values from before that edge, while a simulation that derives
+``clk_host`` from ``clk`` would show it the new ones. The core's done flag
+and packet write pointer therefore never change at such an edge. The divider
+marks the cycle before it (``host_edge_next``), and the flag or pointer waits
+one core cycle. The data that they announce (the read result and the packet
+entries) stays still from before the flag or pointer changes until the host
+side has taken it. The testbench checks both rules at every such edge.
 
 A FLOOR read takes ``floor_value`` three cycles after ``floor_sel``
 changes, because the correlator registers the value one cycle after
