@@ -922,8 +922,9 @@ reaches it.
   the result. That is 42.8 us, or 428 TCK cycles at 10 MHz.
 - Exit. Loading another instruction or resetting the TAP drops the select.
   The march stops one cycle later, ``A_BIST_EN`` falls 4 cycles after that
-  and the hold ends 4 cycles after ``A_BIST_EN``. The core reset is
-  released 11 cycles after the select drops, and the init pass follows. All
+  and the hold ends 4 cycles after ``A_BIST_EN``, or 5 where the fourth
+  cycle ends on a rising edge of ``host_clk``. The core reset is released 11
+  or 12 cycles after the select drops, and the init pass follows. All
   packets in progress and all pending packets are lost. The macros thus see
   at least four idle cycles on each side of each ``A_BIST_EN`` change.
 - Abort. A march that is stopped leaves both running and done at 0.

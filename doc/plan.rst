@@ -741,11 +741,14 @@ reset both sides of the port with the core.
 At a core edge that is also a ``clk_host`` rising edge the host side takes
 the core's values from before that edge, while a simulation that derives
 ``clk_host`` from ``clk`` would show it the new ones. The core's done flag
-and packet write pointer therefore never change at such an edge. The divider
-marks the cycle before it (``host_edge_next``), and the flag or pointer waits
-one core cycle. The data that they announce (the read result and the packet
-entries) stays still from before the flag or pointer changes until the host
-side has taken it. The testbench checks both rules at every such edge.
+and packet write pointer therefore never change at such an edge, and neither
+does the release of the BIST hold, which the host domain's reset synchroniser
+takes as a timed path. The divider marks the cycle before such an edge
+(``host_edge_next``), and the flag, the pointer or the release waits one core
+cycle. The data that the flag and the pointer announce (the read result and
+the packet entries) stays still from before they change until the host side
+has taken it. Assertions in the RTL check these rules at every such edge in
+the testbench runs.
 
 A FLOOR read takes ``floor_value`` three cycles after ``floor_sel``
 changes, because the correlator registers the value one cycle after

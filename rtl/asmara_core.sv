@@ -68,6 +68,7 @@ module asmara_core
     .clk(clk),
     .rst_n(rst_bist_n),
     .test_enable(scan_en),
+    .host_edge_next(host_edge_next),
     .bist_select(bist_select),
     .bist_start(bist_start),
     .mbist_fail(mbist_fail),

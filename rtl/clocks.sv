@@ -92,4 +92,12 @@ module clocks (
     .rst_sync_n(rst_host_n)
   );
 
+  // ASSERTIONS
+  // At a clk edge clk_host is sampled high only in the cycle after one of its rising edges, and
+  // in test mode never, so this judges the last shared edge.
+  // verilator lint_off SYNCASYNCNET
+  hold_release_off_host_edge : assert property (@(posedge clk) disable iff (!rst_bist_n)
+    !clk_host || bist_hold === 1'b1 || $past(bist_hold) === 1'b0);
+  // verilator lint_on SYNCASYNCNET
+
 endmodule

@@ -252,18 +252,18 @@ module host_port
   // verilator lint_off SYNCASYNCNET
 
   done_flag_off_host_edge : assert property (@(posedge clk) disable iff (!port_rst_n)
-    !clk_host || done_flag == $past(done_flag));
+    !clk_host || done_flag === $past(done_flag));
 
   published_off_host_edge : assert property (@(posedge clk) disable iff (!port_rst_n)
-    !clk_host || packet_published == $past(packet_published));
+    !clk_host || packet_published === $past(packet_published));
 
   // Data only while the host side cannot take it
   done_data_unoffered : assert property (@(posedge clk) disable iff (!port_rst_n)
-    !clk_host || done_data == $past(done_data) || $past(reg_req));
+    !clk_host || done_data === $past(done_data) || $past(reg_req));
 
   for (genvar e = 0; e < 4; e++) begin : g_entry_check
     entry_unread_still : assert property (@(posedge clk) disable iff (!port_rst_n)
-      !clk_host || packet_entries[e] == $past(packet_entries[e])
+      !clk_host || packet_entries[e] === $past(packet_entries[e])
       || 3'(2'(e) - $past(packet_read_pointer[1:0])) >= $past(packet_published - packet_read_pointer));
   end
 

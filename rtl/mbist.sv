@@ -5,6 +5,7 @@ module mbist
   input  logic                    clk,
   input  logic                    rst_n,         // core reset without the BIST hold
   input  logic                    test_enable,
+  input  logic                    host_edge_next, // the coming clk edge is also a clk_host rising edge
   input  logic                    bist_select,   // clk_tck level
   input  logic                    bist_start,    // clk_tck toggle
   input  logic [MBIST_MACROS-1:0] mbist_fail,
@@ -239,8 +240,10 @@ module mbist
             end
           end
 
+          // The hold is released off clk_host edges. The host reset synchroniser, timed from
+          // clk_core, would take a release on such an edge one clk_host cycle after simulation.
           DISABLE: begin
-            if (wait_count == '0) begin
+            if (wait_count == '0 && !host_edge_next) begin
               state <= OFF;
               bist_hold <= 1'b0;
             end
