@@ -60,7 +60,7 @@ $(BUILD)/route.stamp: $(BUILD)/cts.def FORCE
 	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/route.tcl)
 
 $(BUILD)/eco.stamp: $(BUILD)/routed.def FORCE
-	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/eco.tcl)
+	@$(call stamp,$< $(SDC) $(SETTINGS) $(LAYOUT_TCL) flow/eco.tcl flow/order_routes.py)
 
 $(BUILD)/gds.stamp: $(BUILD)/final.def FORCE
 	@$(call stamp,$< flow/settings/finish.mk flow/gds.py flow/fill.py)
@@ -125,9 +125,13 @@ $(BUILD)/routed.def: $(BUILD)/route.stamp
 # ECO ON THE ROUTED DATABASE
 eco: $(BUILD)/final.def
 
+# The router writes each net's paths grouped by layer. The sign-off extraction grows a net's wire
+# tree from the order of its paths and split one net of layout 17, so the paths are put in the order
+# of a walk through the net, with the shapes unchanged.
 $(BUILD)/final.def: $(BUILD)/eco.stamp
 	$(PNR_RUN) flow/eco.tcl > $(BUILD)/eco.log 2>&1 || { tail -20 $(BUILD)/eco.log; exit 1; }
 	@grep -ah '^routed\|^eco\|^final' $(BUILD)/eco.log
+	$(PYTHON) flow/order_routes.py --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $@ $@
 
 # GDS
 # Cells from the kit's layouts, then the kit's seal ring on the die's edge, then fill.
