@@ -336,3 +336,42 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean; antenna clean
      - 894,646 cells without the macros; 52.86 mW
      - ``signoff_16.rst``
+   * - bench 3 (host port and BIST hold off shared clock edges)
+     - sign-off bench check on the RTL with and without the holds
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 40,583 cells at synthesis
+     - ``bench_3.rst``
+   * - layout 16 (commit ac82d1b, host-port holds), whole sign-off run, not recorded
+     - sign-off, every check: PASS but the record check (figures moved) and DRC and LVS (started
+       before the GDS; both passed in a run of their own)
+     - +0.671 (extracted)
+     - 0.00
+     - +0.064 (every mode, fast)
+     - none after detailed routing
+     - DRC clean, LVS clean, antenna clean
+     - 895,314 cells without the macros; 53.14 mW
+     - ``layout_16.rst``
+   * - signoff 17 (layout 17, commit 82c213a, ``--record``)
+     - sign-off, every check: SIGNOFF FAIL on the parasitics check alone (one net split by the
+       extraction); the power reports not made
+     - +0.666 (extracted)
+     - 0.00
+     - +0.066 (every mode, fast)
+     - 73 congested regions after repair on global routes, none after detailed routing
+     - DRC clean, every density window met; LVS clean; antenna clean
+     - 896,595 cells without the macros; 53.99 mW
+     - ``signoff_17.rst``
+   * - signoff 18 (release 1.6, fresh clone of commit be901f3, ``--release``)
+     - sign-off, every check: SIGNOFF PASS with the release bars; layout 17 with its paths
+       reordered, byte for byte
+     - +0.666 (extracted)
+     - 0.00
+     - +0.066 (every mode, fast)
+     - 73 congested regions after repair on global routes, none after detailed routing
+     - DRC clean, every density window met; LVS clean; antenna clean
+     - 896,595 cells without the macros; 53.99 mW
+     - ``signoff_18.rst``
