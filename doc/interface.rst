@@ -394,7 +394,7 @@ Ordering
   the last byte of that frame.
 - Commands execute in arrival order. A second read is not taken until the
   first one's response is queued, so responses come in command order. A
-  read taken while another read's response is being sent has its response
+  read taken before another read's response has been sent has its response
   queued once that response's last byte is driven, so a packet frame
   waiting then may go first.
 - A read after a write to the same address returns the written value.
