@@ -1429,7 +1429,7 @@ Power grid
      - Dimensions
    * - core ring, VSS inside and VDD outside
      - TopMetal1, TopMetal2
-     - 6 um wide, 2 um apart, 3 um from the core
+     - 6 um wide, 5 um apart, the inner one on the core edge
    * - stripes
      - TopMetal1, TopMetal2
      - 4 um wide at 60 um pitch
@@ -1457,9 +1457,11 @@ The straps take their layer from the pad buses and the ring. In the pads the
 VSS bus lies on the core side of the VDD bus and runs on TopMetal1 through
 every pad and filler, so VDD straps run on TopMetal2. A VSS strap crosses the
 outer VDD ring on the top layer that this side of the ring does not use, and
-steps down to its own ring through TopVia2 cuts. Each strap keeps 5 um from
-the other rail's stripes, which run on past the inner ring, and the stripes
-are centred on the core so that none runs within 15 um of the ring. The drop
+steps down to its own ring through TopVia2 cuts. TopMetal2 wider than 5 um
+needs 5 um of space beside a parallel run of over 50 um (rule TM2.bR), so the
+two rings stand 5 um apart, and each strap keeps 5 um from the other rail's
+stripes, which run on past the inner ring. The stripes are centred on the core
+so that none runs within 15 um of the ring. The drop
 and current figures of the routed design are in the results below.
 
 The sign-off IR check feeds the grid at the middle of each of the twelve
