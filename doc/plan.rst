@@ -1429,7 +1429,7 @@ Power grid
      - Dimensions
    * - core ring, VSS inside and VDD outside
      - TopMetal1, TopMetal2
-     - 6 um wide, 5 um apart, the inner one on the core edge
+     - 5 um wide, 5 um apart, 3 um from the core
    * - stripes
      - TopMetal1, TopMetal2
      - 4 um wide at 60 um pitch

@@ -145,16 +145,15 @@ foreach inst [$block getInsts] {
   }
   set across [expr {$edge in {west east}}]
 
-  # Own ring on this side, outside the core. The inner ring ends on the core edge, so the test
-  # takes an edge that meets the core's.
+  # own ring on this side, and whether it is the outer one
   set ring {}
   foreach sbox [$swire getWires] {
     if {[$sbox isVia] || [$sbox getWireShapeType] ne "RING"} continue
     set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
     set facing [expr {$across ? [$sbox getDY] > [$sbox getDX] : [$sbox getDX] > [$sbox getDY]}]
     set near [dict get {west 0 south 1 east 2 north 3} $edge]
-    set beyond [expr {$edge in {west south} ? [lindex $box [expr {$near + 2}]] <= [lindex [list [$core_box xMin] [$core_box yMin]] $near] \
-                                            : [lindex $box [expr {$near - 2}]] >= [lindex [list [$core_box xMax] [$core_box yMax]] [expr {$near - 2}]]}]
+    set beyond [expr {$edge in {west south} ? [lindex $box [expr {$near + 2}]] < [lindex [list [$core_box xMin] [$core_box yMin]] $near] \
+                                            : [lindex $box [expr {$near - 2}]] > [lindex [list [$core_box xMax] [$core_box yMax]] [expr {$near - 2}]]}]
     if {$facing && $beyond} {
       set ring [list [$sbox getTechLayer] $box]
     }

@@ -167,10 +167,10 @@ reason = "test controls, set before the clocks start and held"
 # The middle of each core supply pad's feed strap, on the die of 2515 um, as scripts/supply_sources.py
 # prints them from the placed design
 [power]
-sources.VDD = [["TopMetal2", 305.4, 1204.0], ["TopMetal2", 383.0, 305.4], ["TopMetal2", 424.0, 2209.0],
-               ["TopMetal2", 1880.0, 2209.0], ["TopMetal2", 2008.0, 305.4], ["TopMetal2", 2209.7, 2063.0]]
-sources.VSS = [["TopMetal2", 320.2, 1292.0], ["TopMetal1", 528.0, 320.1], ["TopMetal1", 648.0, 2194.2],
-               ["TopMetal1", 2088.0, 2194.2], ["TopMetal1", 2148.0, 320.1], ["TopMetal2", 2194.9, 2148.0]]
+sources.VDD = [["TopMetal2", 304.4, 1204.0], ["TopMetal2", 383.0, 304.4], ["TopMetal2", 424.0, 2210.0],
+               ["TopMetal2", 1880.0, 2210.0], ["TopMetal2", 2008.0, 304.4], ["TopMetal2", 2210.7, 2063.0]]
+sources.VSS = [["TopMetal2", 318.7, 1292.0], ["TopMetal1", 528.0, 318.6], ["TopMetal1", 648.0, 2195.8],
+               ["TopMetal1", 2088.0, 2195.8], ["TopMetal1", 2148.0, 318.6], ["TopMetal2", 2196.4, 2148.0]]
 
 # SCAN
 [[inserted]]

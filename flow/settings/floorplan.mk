@@ -25,11 +25,12 @@ export DEMOD_BAND = 200
 
 # POWER GRID
 # The rings stand 5 um apart, because TopMetal2 lines over 5 um wide need 5 um of space beside a
-# parallel run over 50 um (TM2.bR). The inner ring lies on the core edge, so the outer one keeps its
-# place by the pads.
-export RING_WIDTH = 6.0
+# parallel run over 50 um (TM2.bR). The grid generator cuts a ring that passes within 2 um of the
+# keep-out, so the inner ring stays 3 um off the core, and 5 um rings keep the outer one 2.2 um from
+# the pads.
+export RING_WIDTH = 5.0
 export RING_SPACING = 5.0
-export RING_OFFSET = 0.0
+export RING_OFFSET = 3.0
 export STRIPE_WIDTH = 4.0
 export STRIPE_PITCH = 60.0
 export MACRO_STRIPE_WIDTH = 2.0
