@@ -375,3 +375,26 @@ unless the row says otherwise; "ideal" means before the clock tree.
      - DRC clean, every density window met; LVS clean; antenna clean
      - 896,595 cells without the macros; 53.99 mW
      - ``signoff_18.rst``
+   * - signoff 19 (layout 18, rings 5 um apart with the inner one on the core edge, commit 89af3c6,
+       ``--record``; not released)
+     - sign-off, every check: SIGNOFF PASS without the release bars; the inner ring was cut at the
+       keep-out, so two VSS straps ended on no ring
+     - +0.612 (extracted)
+     - 0.00
+     - +0.066 (every mode, fast)
+     - 60 congested regions after repair on global routes, none after detailed routing
+     - DRC clean, every density window met, no TM2.bR pair in the space check run by hand; LVS
+       clean; antenna clean
+     - 896,187 cells without the macros; 54.02 mW
+     - ``signoff_19.rst``
+   * - signoff 20 (layout 19, rings 5 um wide, 5 um apart and 3 um off the core, commit 2aa3f63,
+       ``--record``)
+     - sign-off, every check: SIGNOFF PASS without the release bars; every own script passed
+     - +0.546 (extracted)
+     - 0.00
+     - +0.066 (every mode, fast)
+     - 52 congested regions after repair on global routes, none after detailed routing
+     - DRC clean, every density window met, no TM2.bR pair in the space check run by hand; LVS
+       clean; antenna clean
+     - 893,215 cells without the macros; 53.85 mW
+     - ``signoff_20.rst``
