@@ -142,11 +142,11 @@ more at 1.25 times the workload. The run reports the drop of each rail, not
 the current of each pad. Shared evenly, a core supply pad carries about
 8.5 mA at 1.25 times the workload.
 
-The static drop at the workload is 0.33% (4.0 mV) on VDD and 0.28% (3.4 mV) on
-VSS, against the specification's 1.6% at the workload and 2% at 1.25 times
-(run signoff_8). The worst supply segment carries 25.3% of its DC limit at
+The static drop at the workload is 0.30% (3.65 mV) on VDD and 0.27% (3.27 mV)
+on VSS, against the specification's 1.6% at the workload and 2% at 1.25 times
+(run signoff_21). The worst supply segment carries 24.9% of its DC limit at
 1.25 times the workload (``make check-current`` on the currents of run
-signoff_8). These budgets cover the die alone, and the package and board
+signoff_21). These budgets cover the die alone, and the package and board
 drop come on top of them.
 
 The workload moves little data over the host port, so the pad figure is

@@ -398,3 +398,14 @@ unless the row says otherwise; "ideal" means before the clock tree.
        clean; antenna clean
      - 893,215 cells without the macros; 53.85 mW
      - ``signoff_20.rst``
+   * - signoff 21 (release 1.7, fresh clone of commit 2356af5, ``--release``)
+     - sign-off, every check: SIGNOFF PASS with the release bars; layout 19 byte for byte; every
+       own script passed
+     - +0.546 (extracted)
+     - 0.00
+     - +0.066 (every mode, fast)
+     - 52 congested regions after repair on global routes, none after detailed routing
+     - DRC clean without the kit's recommended rules, every density window met; LVS clean;
+       antenna clean
+     - 893,215 cells without the macros; 53.85 mW
+     - ``signoff_21.rst``

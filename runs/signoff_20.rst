@@ -93,7 +93,11 @@ a sixth narrower and each VSS strap joins its ring through two rows of cuts inst
 take these to be the cause, and no run separated the two. The worst VDD node is a buffer at
 (1570.05, 759.95) um and the worst VSS node a history read register at (1352.58, 740.58) um.
 
-The router's wires moved with the grid's shapes, so the worst setup path moved too. It now runs
+A rebuild of release 1.6 (commit be901f3) through the tree stage gave the same netlist, the same
+placed components and the same clock latency report as this run, with a mean register arrival
+of 2.151 ns at the slow corner. The hold cells that the tree stage adds differ (39 against 40
+cells from ``clk_core`` to ``clk_host``, for example), and so do the router's wires. We did not
+trace which of the grid's shapes moved them. The worst setup path moved as well, and now runs
 from the correlator's ``eval_phase[0]`` to the estimator's ``record[108]`` at +0.546 ns, which is
 6.6% of the period. Coverage (98.7% of lines, 97.8% of branches), the mutants (28 of 30, 18 of 20
 in control logic, the same four survivors) and the bench (12 runs in 68 s) are those of
